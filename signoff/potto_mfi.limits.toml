@@ -90,3 +90,10 @@ figure = "write_minus_command_latency"
 value = "bench_write_latency_cycles - bench_command_latency_cycles"
 min = 0
 max = 0
+
+# outline at RTL freeze: 30,079 um2 of cells and SRAMs at 62% utilization,
+# aspect 1.0 to 1.25, with the die margin around the core
+[[goal]]
+figure = "die_area_um2"
+min = 49500
+max = 50000
