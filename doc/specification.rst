@@ -603,6 +603,83 @@ three resets, ``ts_sync``, the APB pins, ``scan_en``, ``scan_in`` and
 ``scan_out``. The full order is listed in the Potto-MFI integration notes,
 section Pins.
 
+Spare cells
+-----------
+
+Spare cells are placed after the scan chains are stitched, so that a fix after
+release can be made in the metal layers alone. They come in groups of twelve
+cells (1.33 um²), each the gates that such fixes usually need:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Cell
+     - Count
+     - Use
+   * - INVx2, BUFx2
+     - 2, 1
+     - Inversion, a buffer or a delay on a repaired net
+   * - NAND2x1, NOR2x1
+     - 2, 2
+     - Gating and decoding terms
+   * - AOI22x1, OAI22x1
+     - 1, 1
+     - A two-way select or a wider term
+   * - XOR2x2
+     - 1
+     - A compare or parity bit
+   * - DFFHQNx1
+     - 1
+     - A pipeline or state bit
+   * - TIELOx1
+     - 1
+     - Ties every input of the group low
+
+Every input of a group is tied to its own tie cell and every output is left
+open, so a spare switches nothing. The gates may not be touched by timing
+repair. The flop is clocked by the tree that the registers around it use
+(``clk_phy`` in the port bands, ``clk_core`` elsewhere), since a metal-only
+change cannot reach a clock net, and it is left free for the tree builder. The
+flops are plain DFFHQNx1 and are on no scan chain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 12 12
+
+   * - Region
+     - Registers that place the groups
+     - Groups
+     - Cells
+   * - North port band
+     - ``u_sc0.u_host``, ``u_sc1.u_host``
+     - 6
+     - 72
+   * - East port band
+     - ``u_sc0.u_dimm``, ``u_sc1.u_dimm``
+     - 6
+     - 72
+   * - sc0
+     - the rest of ``u_sc0``
+     - 20
+     - 240
+   * - sc1
+     - the rest of ``u_sc1``
+     - 20
+     - 240
+   * - SW block
+     - ``u_log``, ``u_timestamp``, ``u_bridge``, ``u_apb``
+     - 4
+     - 48
+
+The groups of a region stand at the middles of equal shares of its registers
+taken in Hilbert order, so they follow the region's logic and lie as far apart
+as its shape allows. The 672 cells take 74.3 um², 0.48% of the cell area
+(run r015). The final check counts them, and fails if one is missing, is not
+placed, has an input that is not tied low or drives a load. A change uses a
+spare by cutting the tie net at the spare's inputs and wiring its pins to the
+nets of the fix, on M2 and above, with the cell layers unchanged.
+
 Power grid
 ----------
 
@@ -665,9 +742,6 @@ halves the current of each via. The row ends beside the west SRAM columns hold
 the SRAM interface registers and their buffers, the densest logic of the core,
 so an M5 strap is placed on them. The grid takes about a fifth of the tracks
 of M5, M6 and M7.
-
-Spare cells (about 0.5% of the cell area, inputs tied) are spread after
-placement for metal-only changes.
 
 IR drop
 ~~~~~~~

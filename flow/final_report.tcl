@@ -6,30 +6,54 @@ set mode $::env(MODE)
 set corner $::env(CORNER)
 set final $flow_dir/final
 set out $final/reports/${mode}_$corner
+if {[info exists ::env(REPORT_DIR)]} {
+  set out $::env(REPORT_DIR)
+}
 file mkdir $out
 
 read_corner_libraries $corner
 read_db $final/potto_mfi.odb
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+
+# The hold-cell report tells the modes apart, so the func run at FF reads both and reports func.
+set both_modes [expr {$mode eq "func" && $corner eq "ff"}]
+set scene {}
+if {$both_modes} {
+  read_modes $corner
+  set scene [list -scene ${mode}_$corner]
+} else {
+  read_sdc constraints/$mode.sdc
+}
 source $platform/setRC.tcl
 read_spef $final/potto_mfi.spef
 
 set summary [open $out/summary.rpt w]
-puts $summary [format "setup_wns_ps %.1f" [worst_slack -max]]
-puts $summary [format "setup_tns_ps %.1f" [total_negative_slack -max]]
-puts $summary [format "hold_wns_ps %.1f" [worst_slack -min]]
-puts $summary [format "hold_tns_ps %.1f" [total_negative_slack -min]]
+puts $summary [format "setup_wns_ps %.1f" [worst_slack -max {*}$scene]]
+puts $summary [format "setup_tns_ps %.1f" [total_negative_slack -max {*}$scene]]
+puts $summary [format "hold_wns_ps %.1f" [worst_slack -min {*}$scene]]
+puts $summary [format "hold_tns_ps %.1f" [total_negative_slack -min {*}$scene]]
 close $summary
-report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} -digits 1 > $out/setup_paths.rpt
-report_checks -path_delay min -group_path_count 5 -fields {slew capacitance fanout} -digits 1 > $out/hold_paths.rpt
+report_checks -path_delay max {*}$scene -group_path_count 5 -fields {slew capacitance fanout} -digits 1 > $out/setup_paths.rpt
+report_checks -path_delay min {*}$scene -group_path_count 5 -fields {slew capacitance fanout} -digits 1 > $out/hold_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.rpt
 
-# hold cells by domain pair and the SLVT share, whose procs fail over their limits
-if {$mode eq "func" && $corner eq "ff"} {
-  source scripts/hold_area.tcl
+# hold cells by cause and domain pair, the SLVT share and the spare cells, whose procs fail over
+# their limits
+if {$both_modes} {
+  source scripts/hold_report.tcl
   source scripts/slvt_share.tcl
-  foreach {name command} [list hold_area.rpt [list report_hold_area $finish(hold_limit)] slvt.rpt [list report_slvt_share $finish(slvt_limit)]] {
+  source scripts/spare_report.tcl
+  if {[info exists ::env(HOLD_BUDGET)]} {
+    source $::env(HOLD_BUDGET)
+  }
+  set channel [open $out/hold_cells.rpt w]
+  set cells [open $out/hold_cells.tsv w]
+  if {[catch {report_hold_budget $finish(hold_limit) $channel $cells $corner} message]} {
+    puts $channel "over: $message"
+  }
+  close $cells
+  close $channel
+  foreach {name command} [list slvt.rpt [list report_slvt_share $finish(slvt_limit)] spares.rpt report_spares] {
     set channel [open $out/$name w]
     if {[catch {{*}$command $channel} message]} {
       puts $channel "over: $message"

@@ -64,6 +64,16 @@ set pdn(sram_halo) 0.5
 # scan
 set scan(enable_port) scan_en
 
+# spare cells
+# One group of gates, a flop and a tie cell, about 1.33 um2, for metal-only changes. 56 groups take
+# about 0.5% of the cell area: 20 in each subchannel, 6 along each port band, 4 in the south-west
+# block. A flop takes the clock of the registers around it.
+set spares(tie_cell) TIELOx1_ASAP7_75t_R
+set spares(cells) [lmap cell {INVx2 INVx2 BUFx2 NAND2x1 NAND2x1 NOR2x1 NOR2x1 AOI22x1 OAI22x1 XOR2x2 DFFHQNx1} { string cat $cell _ASAP7_75t_R }]
+set spares(regions) {north {u_sc0.u_host.* u_sc1.u_host.*} east {u_sc0.u_dimm.* u_sc1.u_dimm.*} sc0 u_sc0.* sc1 u_sc1.* south_west {u_log.* u_timestamp.* u_bridge.* u_apb.*}}
+set spares(groups) {north 6 east 6 sc0 20 sc1 20 south_west 4}
+set spares(clocks) {north clk_phy east clk_phy sc0 clk_core sc1 clk_core south_west clk_core}
+
 # placement
 set place(density) 0.60
 set place(setup_margin) 0

@@ -56,5 +56,23 @@ for mode in func shift; do
   done
 done
 
+# spare cells, all placed, tied and open
+spares=$flow/final/reports/func_ff/spares.rpt
+if [ ! -f "$spares" ]; then
+  judge spare_cells no "no report at $spares"
+else
+  line=$(awk '$1 == "spare_cells" && $3 == "planned"' "$spares")
+  found=$(echo "$line" | awk '{ print $2 }')
+  planned=$(echo "$line" | awk '{ print $4 }')
+  area=$(awk '$1 == "spare_area_um2" { print $2 }' "$spares")
+  if ! [[ "$found" =~ ^[0-9]+$ && "$planned" =~ ^[0-9]+$ && "$area" =~ ^[0-9.]+$ ]]; then
+    judge spare_cells no "no spare_cells or spare_area_um2 figure in $spares"
+  elif grep -qE '^(spare_problem|over:)' "$spares"; then
+    judge spare_cells no "$(grep -E '^(spare_problem|over:)' "$spares" | head -n 3 | tr '\n' ' ')"
+  else
+    judge spare_cells "$([ "$found" -eq "$planned" ] && [ "$found" -gt 0 ] && echo yes || echo no)" "$found of $planned spare cells, $area um2"
+  fi
+fi
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

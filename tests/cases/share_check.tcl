@@ -1,4 +1,4 @@
-# bad inputs for the SLVT and hold-area checks, by CASE (slvt_heavy or hold_heavy); both must fail
+# bad input for the SLVT check, which must fail
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
@@ -11,9 +11,4 @@ read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_SLVT_SS_nldm_211120.lib.gz
 read_verilog tests/cases/$::env(CASE).v
 link_design $::env(CASE)
 source scripts/slvt_share.tcl
-source scripts/hold_area.tcl
-if {$::env(CASE) eq "slvt_heavy"} {
-  report_slvt_share 28
-} else {
-  report_hold_area 7
-}
+report_slvt_share 28
