@@ -88,12 +88,6 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks pclk]
 set_max_delay -ignore_clock_latency 333.3 -from [get_clocks clk_ts] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_ts] -to [get_clocks clk_core]
 
-# scan paths into the timestamp domain
-# Only the scan chain runs from clk_core registers into clk_ts ones, through their SI pins, which
-# the flops read only while scan_en is high. One clk_ts period bounds it as for the other crossings.
-set_max_delay -ignore_clock_latency 6400.0 -from [get_clocks clk_core] -to [get_clocks clk_ts]
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ts]
-
 # reset inputs
 # Each reset asserts asynchronously into its domain's reset synchronizers, whose release is
 # synchronous. The bound of one destination period keeps the assertion within a cycle.
@@ -110,9 +104,8 @@ set_false_path -hold -from [get_ports rst_ts_n]
 # the scan outputs carry a register's value that nothing samples in this mode. Both stay timed,
 # with 100 ps outside the block in each direction, so that a stitched chain end never leaves a
 # port unconstrained. The last chain holds the clk_phy port registers and is timed against
-# clk_phy; the others are timed against clk_core. A chain that ends on a timestamp register
-# crosses from clk_ts to its port within the 333.3 ps bound above, and the 100 ps leave room in
-# it for the hold cell that the shift mode's strobe needs there.
+# clk_phy; the others are timed against clk_core. Every chain ends on a register of the clock
+# that its ports are timed against.
 set core_clock [at_mean_arrival clk_core]
 set core_scan_in {}
 set core_scan_out {}

@@ -166,23 +166,64 @@ foreach unit $rest_units {
 }
 set chains [concat $parts [list $phy_units]]
 
-# Within a chain each tree is one run, in Hilbert order, and the runs follow the place of their
-# first flop, so the chain changes tree as seldom as its flops allow.
-proc order_by_tree {part} {
-  set runs {}
+# clock gate that a register hangs from, or its quadrant of the core where none gates it
+set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
+proc clock_branch {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      break
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [$driver getName]
+    }
+    if {![regexp {^(BUF|CKINV|INV|HB)} $master]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  lassign [$inst getLocation] x y
+  return "quadrant [expr {$x >= $::centre_x}] [expr {$y >= $::centre_y}]"
+}
+
+# Within a chain each tree is one run, and the runs follow the place of their first flop, so the
+# chain changes tree as seldom as its flops allow. The run of the tree that the chain's ports are
+# timed against comes last, so that no other domain reaches scan_out. Within a run the flops of
+# one clock gate, or of one quadrant where none gates them, follow each other in Hilbert order,
+# because a hop between two gates' branches has their skew to cover and takes hold cells.
+proc order_by_tree {part port_tree} {
   set starts {}
+  set groups {}
   foreach unit $part {
     lassign $unit index tree members
-    if {![dict exists $runs $tree]} {
+    if {[lsearch -exact -index 1 $starts $tree] < 0} {
       lappend starts [list $index $tree]
     }
-    dict lappend runs $tree {*}$members
+    dict lappend groups [list $tree [clock_branch [lindex $members 0]]] {*}$members
   }
+  set starts [lsort -integer -index 0 $starts]
+  set last [lsearch -exact -index 1 $starts $port_tree]
+  if {$last < 0} {
+    error "a chain has no flop of $port_tree"
+  }
+  set starts [concat [lreplace $starts $last $last] [list [lindex $starts $last]]]
   set ordered {}
-  foreach start [lsort -integer -index 0 $starts] {
+  foreach start $starts {
     set tree [lindex $start 1]
-    foreach flop [dict get $runs $tree] {
-      lappend ordered [list $flop $tree]
+    dict for {key flops} $groups {
+      if {[lindex $key 0] eq $tree} {
+        foreach flop $flops {
+          lappend ordered [list $flop $tree]
+        }
+      }
     }
   }
   return $ordered
@@ -250,7 +291,7 @@ puts $chain_file "# chain N: scan_in scan_out flops lockups inverted"
 puts $chain_file "# then one line a chain element: chain position kind instance tree x_um y_um"
 set lockups_total 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set elements [order_by_tree [lindex $chains $chain]]
+  set elements [order_by_tree [lindex $chains $chain] [expr {$chain == $chain_count - 1 ? "clk_phy" : "clk_core"}]]
   set scan_in "scan_in\[$chain\]"
   set scan_out "scan_out\[$chain\]"
   set net [$block findNet $scan_in]

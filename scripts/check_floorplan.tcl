@@ -583,6 +583,10 @@ proc trace_chains {} {
     if {$previous ne "NULL" && [first_stage [$previous getName]]} {
       lappend problems "ends on synchronizer stage [$previous getName]"
     }
+    set port_tree [expr {$chain == $::targets(phy_chain) ? "clk_phy" : "clk_core"}]
+    if {$previous ne "NULL" && $previous_tree ne $port_tree} {
+      lappend problems "ends on a $previous_tree flop, but its ports are timed against $port_tree"
+    }
     if {[llength $problems]} {
       lappend chains [list $chain broken [join $problems {; }]]
     } else {
@@ -669,7 +673,7 @@ check scan_chains {
     lappend summary [lindex $chain 1]
   }
   list [expr {![llength $problems]}] [expr {[llength $problems] ? [join $problems {; }] :
-    "$targets(chains) chains of [join $summary /] flops, all $scan_flops scan flops, $lockups lockup latches, clk_phy flops on chain $targets(phy_chain) alone, no synchronizer first stage at an end, reset synchronizers and port latches off the chains"}]
+    "$targets(chains) chains of [join $summary /] flops, all $scan_flops scan flops, $lockups lockup latches, clk_phy flops on chain $targets(phy_chain) alone, each chain ending on its ports' clock, no synchronizer first stage at an end, reset synchronizers and port latches off the chains"}]
 }
 
 check scan_enable_tree {

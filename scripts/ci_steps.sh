@@ -26,10 +26,10 @@ threads=${THREADS:-8}
 
 step function signoff run signoff/potto_mfi.toml --only lock,design,bench,coverage,mutants --out build/ci/function
 step flow make THREADS="$threads" place reports
-step stitch make THREADS="$threads" stitch
-# the early run reads the stitched placement, since the scan paths that some exceptions bound
-# exist only once the chains are stitched
-step early signoff run signoff/potto_mfi.toml --early build/flow/stitch.def --out build/ci/early
+step stitch make THREADS="$threads" spares
+# the early run reads the stitched placement with its spare cells, since the scan paths that some
+# exceptions bound exist only once the chains are stitched
+step early signoff run signoff/potto_mfi.toml --early build/flow/spares.def --out build/ci/early
 step floorplan make THREADS="$threads" floorplan_check
 step route make THREADS="$threads" final gds
 step final make final_check

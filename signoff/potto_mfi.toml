@@ -115,10 +115,3 @@ reason = "held stable while the request is high; the core samples them only afte
 scheme = "qualified"
 from = ["u_bridge.ack_err", "u_bridge.ack_rdata"]
 reason = "held stable while the acknowledge is high; the slave samples them only after its synchronized acknowledge rises"
-
-[[crossing]]
-scheme = "other"
-from = ["u_timestamp.counter*"]
-to = ["scan_out"]
-modes = ["func"]
-reason = "a scan chain ends on a timestamp flop; scan_out is read only in shift mode, where one test clock drives every tree"
