@@ -7,7 +7,7 @@ set corners(repair) {ss ff}
 
 # clock tree
 # The trunk is repeated about every 75 um of M5 to M7, where an SLVT BUFx16f drives its segment in
-# about 30 ps at SS. Clock wires are estimated on the trunk layers.
+# about 30 ps at SS.
 set cts(clocks) {clk_core clk_phy}
 set cts(local_clocks) {pclk clk_ts}
 set cts(trunk_cell) BUFx16f_ASAP7_75t_SL
@@ -17,7 +17,6 @@ set cts(bin_size) 5.0
 set cts(bin_room) 4
 set cts(trunk_segment) 80.0
 set cts(trunk_layers) M5-M7
-set cts(clock_wire_layers) {M6 M7}
 set cts(buffers) {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set cts(local_buffers) {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set cts(gate_vt) SL

@@ -17,7 +17,7 @@ source $platform/setRC.tcl
 if {[info exists ::env(SPEF)]} {
   read_spef $::env(SPEF)
 } else {
-  set_wire_rc -clock -layers $cts(clock_wire_layers)
+  source tools/estimates.tcl
   set_routing_layers -signal $route(signal_layers) -clock $cts(trunk_layers)
   estimate_parasitics -placement
 }

@@ -510,16 +510,23 @@ proc tap_sram {sram} {
     lappend candidates [list $net $arrival $near $spot]
   }
 
-  # nets within reach first
+  # Nets within reach first, unless none of them comes within the balance tolerance of the target
+  # by a first guess of the tap buffer's delay. A net further up the tree then serves, with a long
+  # tap wire that the estimate now prices as extraction does.
+  set tap_delay 20.0
   set near_candidates [lmap candidate $candidates { expr {[lindex $candidate 2] <= $::cts(sram_tap_reach) ? $candidate : [continue]} }]
-  if {[llength $near_candidates]} {
+  set near_error Inf
+  foreach candidate $near_candidates {
+    set near_error [expr {min($near_error, abs([lindex $candidate 1] + $tap_delay - $target))}]
+  }
+  if {$near_error <= $::cts(balance_tolerance)} {
     set candidates $near_candidates
   } else {
-    puts "warning: the wrapper registers of $name stand over $::cts(sram_tap_reach) um from its clock pin"
+    puts [format "%s: no net within %.0f um comes within %.1f ps of the target, so every shared net is a candidate" \
+      $name $::cts(sram_tap_reach) $::cts(balance_tolerance)]
   }
 
-  # net by a first guess of the tap buffer's delay, then by the measured one, then the cell
-  set tap_delay 20.0
+  # net by the first guess of the tap buffer's delay, then by the measured one, then the cell
   set buffer ""
   for {set round 0} {$round < 2} {incr round} {
     set best [lindex [lsort -real -index 1 [lmap candidate $candidates {

@@ -8,8 +8,8 @@ read_db $::env(INPUT_DB)
 read_sdc -mode func constraints/func.sdc
 define_mode_scenes func $corners(repair)
 source $platform/setRC.tcl
+source tools/estimates.tcl
 set_dont_use [get_lib_cells $libs(dont_use)]
-set_wire_rc -clock -layers $cts(clock_wire_layers)
 set_routing_layers -signal $route(signal_layers) -clock $cts(trunk_layers)
 
 set db [ord::get_db]

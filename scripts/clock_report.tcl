@@ -75,7 +75,54 @@ proc crossing_pairs {} {
   return $pairs
 }
 
+# Quadrant of a clock net: the quadrant buffer found first going up the tree from it, or an empty
+# name above the quadrants. Results are kept in quadrant_nets, since leaves share their branches.
+proc net_quadrant {net} {
+  if {[dict exists $::quadrant_nets $net]} {
+    return [dict get $::quadrant_nets $net]
+  }
+  set quadrant ""
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[regexp {^clk_(core|phy)_((north|south)_(east|west))[0-9]*$} [$inst getName] -> clock quadrant]} break
+    set input [expr {[regexp {^ICG} [[$inst getMaster] getName]] ? "CLK" : "A"}]
+    set above [$inst findITerm $input]
+    if {$above ne "NULL" && [$above getNet] ne "NULL"} {
+      set quadrant [net_quadrant [$above getNet]]
+    }
+    break
+  }
+  dict set ::quadrant_nets $net $quadrant
+  return $quadrant
+}
+
+proc report_quadrants {name pins channel} {
+  set groups {}
+  set outside 0
+  dict for {pin pair} $pins {
+    set quadrant [net_quadrant [[sta::sta_to_db_pin [get_pins $pin]] getNet]]
+    if {$quadrant eq ""} {
+      incr outside
+    } else {
+      dict lappend groups $quadrant $pair
+    }
+  }
+  puts $channel [format "%s outside_quadrants %d" $name $outside]
+  if {[dict size $groups] != 4} {
+    error "$name has registers in [dict size $groups] quadrants, not 4"
+  }
+  foreach quadrant [lsort [dict keys $groups]] {
+    set pairs [dict get $groups $quadrant]
+    set mids [lsort -real [lmap pair $pairs { midpoint $pair }]]
+    puts $channel [format "%s %s registers %d insertion_ps %.1f mean_latency_ps %.1f skew_ps %.1f" $name $quadrant \
+      [llength $mids] [tcl::mathfunc::max {*}[lmap pair $pairs { lindex $pair 1 }]] \
+      [expr {[tcl::mathop::+ {*}$mids] / [llength $mids]}] [expr {[lindex $mids end] - [lindex $mids 0]}]]
+  }
+}
+
 proc report_clock_tree {limits {channel stdout}} {
+  set ::quadrant_nets {}
   set failures {}
   set ::clock_latencies {}
   set latencies {}
@@ -92,6 +139,7 @@ proc report_clock_tree {limits {channel stdout}} {
     puts $channel [format "%s insertion_ps %.1f" $name $insertion]
     puts $channel [format "%s mean_latency_ps %.1f" $name $mean]
     puts $channel [format "%s skew_ps %.1f" $name $skew]
+    report_quadrants $name $pins $channel
     if {$insertion > [dict get $limits insertion]} {
       lappend failures [format "%s insertion %.1f ps, over %.1f" $name $insertion [dict get $limits insertion]]
     }
