@@ -42,7 +42,8 @@ scan_port_clock_case: $(FLOORPLAN_DEF) $(SCAN_CHAINS)
 	@mkdir -p $(DFT_DIR)/cases
 	@if $(call floorplan_run,flow/settings.tcl,$(FLOORPLAN_DEF),CHECK_CHAINS=$(SCAN_CHAINS) CHECK_PHY_CHAIN=14,$(DFT_DIR)/cases/phy_chain.log) > /dev/null; then \
 	  echo "floorplan check: passed the clk_phy chain on the wrong ports"; exit 1; \
-	elif ! grep -q '^FAIL scan_chains: chain 14, whose ports are timed against clk_phy' $(DFT_DIR)/cases/phy_chain.log; then \
+	elif ! grep -q '^FAIL scan_chains: .*chain 14: ends on a clk_core flop, but its ports are timed against clk_phy' $(DFT_DIR)/cases/phy_chain.log \
+	  || ! grep -q 'chain 14, whose ports are timed against clk_phy' $(DFT_DIR)/cases/phy_chain.log; then \
 	  echo "floorplan check: did not run, see $(DFT_DIR)/cases/phy_chain.log"; exit 1; \
 	else echo "floorplan check: failed on the clk_phy chain on the wrong ports as it must"; fi
 
