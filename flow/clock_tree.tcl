@@ -510,55 +510,62 @@ proc tap_sram {sram} {
     lappend candidates [list $net $arrival $near $spot]
   }
 
-  # Nets within reach first, unless none of them comes within the balance tolerance of the target
-  # by a first guess of the tap buffer's delay. A net further up the tree then serves, with a long
-  # tap wire that the estimate now prices as extraction does.
-  set tap_delay 20.0
+  # Nets within reach first. Where the best of them misses the target by more than the balance
+  # tolerance, every shared net is tried, since a net further up the tree with a long tap wire,
+  # which the estimate prices as extraction does, can come nearer. The nearer of the two stays.
   set near_candidates [lmap candidate $candidates { expr {[lindex $candidate 2] <= $::cts(sram_tap_reach) ? $candidate : [continue]} }]
-  set near_error Inf
-  foreach candidate $near_candidates {
-    set near_error [expr {min($near_error, abs([lindex $candidate 1] + $tap_delay - $target))}]
+  set candidate_sets [list $candidates]
+  if {[llength $near_candidates]} {
+    set candidate_sets [list $near_candidates $candidates]
   }
-  if {$near_error <= $::cts(balance_tolerance)} {
-    set candidates $near_candidates
-  } else {
-    puts [format "%s: no net within %.0f um comes within %.1f ps of the target, so every shared net is a candidate" \
-      $name $::cts(sram_tap_reach) $::cts(balance_tolerance)]
-  }
-
-  # net by the first guess of the tap buffer's delay, then by the measured one, then the cell
   set buffer ""
-  for {set round 0} {$round < 2} {incr round} {
-    set best [lindex [lsort -real -index 1 [lmap candidate $candidates {
-      list $candidate [expr {abs([lindex $candidate 1] + $tap_delay - $target)}]
-    }]] 0 0]
-    lassign $best net source distance spot
-    if {$buffer eq ""} {
-      $clock_pin connect $net
-      set buffer [place_buffer -buffer_cell [lindex $::cts(sram_tap_cells) 0] -load_pins [list [sta::db_to_sta_pin $clock_pin]] \
-        -location [free_spot [lindex $::cts(sram_tap_cells) 0] {*}$spot] -buffer_name ${tap_name} -net_name ${tap_name}]
-    } else {
-      [$buffer findITerm A] disconnect
-      [$buffer findITerm A] connect $net
-      $buffer setLocation {*}[lmap value [free_spot [[$buffer getMaster] getName] {*}$spot] { expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])} }]
+  set attempts {}
+  foreach candidates $candidate_sets {
+    # net by a first guess of the tap buffer's delay, then by the measured one, then the cell
+    set tap_delay 20.0
+    for {set round 0} {$round < 2} {incr round} {
+      set best [lindex [lsort -real -index 1 [lmap candidate $candidates {
+        list $candidate [expr {abs([lindex $candidate 1] + $tap_delay - $target)}]
+      }]] 0 0]
+      lassign $best net source distance spot
+      if {$buffer eq ""} {
+        $clock_pin connect $net
+        set buffer [place_buffer -buffer_cell [lindex $::cts(sram_tap_cells) 0] -load_pins [list [sta::db_to_sta_pin $clock_pin]] \
+          -location [free_spot [lindex $::cts(sram_tap_cells) 0] {*}$spot] -buffer_name ${tap_name} -net_name ${tap_name}]
+      } else {
+        move_tap $buffer $net $spot
+      }
+      set tap_delay [expr {[get_property [sta::db_to_sta_pin $clock_pin] arrival_max_rise] - $edge - $source}]
     }
-    set tap_delay [expr {[get_property [sta::db_to_sta_pin $clock_pin] arrival_max_rise] - $edge - $source}]
-  }
-  set best_error Inf
-  foreach cell $::cts(sram_tap_cells) {
-    $buffer swapMaster [[ord::get_db] findMaster $cell]
-    set arrival [expr {[get_property [sta::db_to_sta_pin $clock_pin] arrival_max_rise] - $edge}]
-    if {abs($arrival - $target) < $best_error} {
-      set best_error [expr {abs($arrival - $target)}]
-      set best_cell $cell
-      set best_arrival $arrival
+    set best_error Inf
+    foreach cell $::cts(sram_tap_cells) {
+      $buffer swapMaster [[ord::get_db] findMaster $cell]
+      set arrival [expr {[get_property [sta::db_to_sta_pin $clock_pin] arrival_max_rise] - $edge}]
+      if {abs($arrival - $target) < $best_error} {
+        set best_error [expr {abs($arrival - $target)}]
+        set best_cell $cell
+        set best_arrival $arrival
+      }
+    }
+    lappend attempts [list $best_error $net $spot $best_cell $best_arrival]
+    if {$best_error <= $::cts(balance_tolerance)} {
+      break
     }
   }
+  lassign [lindex [lsort -real -index 0 $attempts] 0] best_error net spot best_cell best_arrival
   $buffer swapMaster [[ord::get_db] findMaster $best_cell]
+  move_tap $buffer $net $spot
   lappend ::sram_taps $buffer
   puts [format "%s tapped from %s by %s: %.1f ps, %.1f before its registers" $name [$net getName] $best_cell \
     $best_arrival [expr {$target + $::cts(sram_lead) - $best_arrival}]]
   return $buffer
+}
+
+# a tap buffer onto another net, at its point nearest the SRAM
+proc move_tap {buffer net spot} {
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $net
+  $buffer setLocation {*}[lmap value [free_spot [[$buffer getMaster] getName] {*}$spot] { expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])} }]
 }
 
 # the SRAM clock pin back off its tap, which is removed
