@@ -23,17 +23,22 @@ final_check_case:
 	@if FLOW_DIR=tests/cases/final_bad PENDING=/dev/null scripts/check_final.sh > $(BUILD)/final_check_case.log; then \
 	  echo "final check: passed a bad design"; exit 1; \
 	elif grep -q '^FAIL router_drc' $(BUILD)/final_check_case.log && grep -q '^FAIL final_setup_func_ss' $(BUILD)/final_check_case.log \
-	    && grep -q '^FAIL spare_cells' $(BUILD)/final_check_case.log; then \
+	    && grep -q '^FAIL spare_cells' $(BUILD)/final_check_case.log && grep -q '^FAIL hold_budget' $(BUILD)/final_check_case.log; then \
 	  echo "final check: failed on the bad design as it must"; \
 	else echo "final check: did not run, see $(BUILD)/final_check_case.log"; exit 1; fi
 
 # the whole sign-off: the layout from the committed files, the sign-off command, and the
 # project's own checks; every step runs, and the target fails if any did
-.PHONY: signoff
+# make release runs it at the release bars and records the figures in runs/signoff.csv
+SIGNOFF_FLAGS ?=
+.PHONY: signoff release
+release:
+	$(MAKE) THREADS=$(THREADS) SIGNOFF_FLAGS="--release --record" signoff
+
 signoff:
 	@status=0; \
 	$(MAKE) THREADS=$(THREADS) final gds views || status=1; \
-	signoff run signoff/potto_mfi.toml -j 4 || status=1; \
+	signoff run signoff/potto_mfi.toml -j 4 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) THREADS=$(THREADS) floorplan_check shift_sim reset_xcheck final_check || status=1; \
 	$(MAKE) THREADS=$(THREADS) EQUIV_NETLIST=$(BUILD)/flow/final/potto_mfi.v equiv || status=1; \
 	exit $$status

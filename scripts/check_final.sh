@@ -56,6 +56,22 @@ for mode in func shift; do
   done
 done
 
+# hold cells against each budget row and the share of the cell area
+holds=$flow/final/reports/func_ff/hold_cells.rpt
+if [ ! -f "$holds" ]; then
+  judge hold_budget no "no report at $holds"
+else
+  share=$(awk '$1 == "hold_area_pct" { print $2 }' "$holds")
+  area=$(awk '$1 == "hold_area_um2" { print $2 }' "$holds")
+  if ! [[ "$share" =~ ^[0-9.]+$ && "$area" =~ ^[0-9.]+$ ]]; then
+    judge hold_budget no "no hold_area_pct or hold_area_um2 figure in $holds"
+  elif grep -q '^over:' "$holds"; then
+    judge hold_budget no "$(grep '^over:' "$holds" | cut -c1-200)"
+  else
+    judge hold_budget yes "$area um2 of hold cells, $share% of the cell area, every row within its budget"
+  fi
+fi
+
 # spare cells, all placed, tied and open
 spares=$flow/final/reports/func_ff/spares.rpt
 if [ ! -f "$spares" ]; then

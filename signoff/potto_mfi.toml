@@ -115,3 +115,24 @@ reason = "held stable while the request is high; the core samples them only afte
 scheme = "qualified"
 from = ["u_bridge.ack_err", "u_bridge.ack_rdata"]
 reason = "held stable while the acknowledge is high; the slave samples them only after its synchronized acknowledge rises"
+
+# text views handed to integration, as make views writes them
+[[rebuilt]]
+committed = "views/potto_mfi.lef"
+built = "build/flow/views/potto_mfi.lef"
+
+[[rebuilt]]
+committed = "views/potto_mfi_func.sdc"
+built = "build/flow/views/potto_mfi_func.sdc"
+
+[[rebuilt]]
+committed = "views/potto_mfi_shift.sdc"
+built = "build/flow/views/potto_mfi_shift.sdc"
+
+[[rebuilt]]
+committed = "views/potto_mfi_pins.tsv"
+built = "build/flow/views/potto_mfi_pins.tsv"
+
+[[rebuilt]]
+committed = "views/potto_mfi_hold.rpt"
+built = "build/flow/views/potto_mfi_hold.rpt"
