@@ -681,3 +681,71 @@ Disposition of the findings
   of each count.
 - C3.3: the sizing record gives 474.5 placed cells a descriptor.
 - C3.4: the interface specification gives 27 descriptors.
+
+
+Review of the layout
+====================
+
+A reading of the routed database r013, its sign-off run r014, the flow and check scripts, the
+specification and the layout picture found six further cases. Each is fixed at its cause, and
+each has a run record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The specification placed spare cells of about 0.5% of the cell area
+       for metal-only changes, but no script placed any, so a fix after
+       release had no gate to use.
+     - moderate
+     - A flow stage after stitching places 56 groups of twelve cells over the
+       subchannels, the port bands and the SW block, inputs tied low and
+       outputs open, off the scan chains (specification, Spare cells).
+     - final check ``spare_cells``, runs r015 to r017
+   * - L2
+     - The tree stage priced every clock wire at the signal estimate of
+       32.3 ohm/um, whatever the clock setting said, so a 117 um SRAM tap
+       read 126 ps against 65 ps routed, and the SRAM clock leads spread from
+       4 to 71 ps against the planned 30.
+     - moderate
+     - The tree stage estimates wires from the kit's extraction rules, whose
+       clock-wire R and C per layer a fit to the routed parasitics confirms.
+       An SRAM whose nearby nets cannot give its lead is tapped higher up.
+     - runs r016, r017; clock check
+   * - L3
+     - The hold-cell report charged each cell to the clock pair of its worst
+       functional path, so 4,945 cells needed by shift-mode SI hops showed
+       as ``clk_core`` to ``clk_core`` and no budget row could be compared.
+     - moderate
+     - Each cell is charged to its functional pair and to the mode and
+       endpoint kind that need it. The budget is drawn by those rows. The
+       cause of the shift row, chains that changed clock-gate branch between
+       neighbours, is fixed in the stitch.
+     - final check ``hold_budget``, ``make hold_case``, runs r015, r016
+   * - L4
+     - Chain 1 ended on a timestamp flop, so in func a ``clk_ts`` path reached
+       ``scan_out[1]``, timed against ``clk_core``. It stood as an unverified
+       crossing with a constraint clause of its own.
+     - minor
+     - Every chain ends on a flop of the clock that its ports are timed
+       against. The crossing entry and the clause are removed.
+     - sign-off crossing check, floorplan check ``scan_chains``,
+       ``make scan_port_clock_case``
+   * - L5
+     - The sign-off DRC deck ran on 106 of the die's 529 windows, a fifth.
+     - minor
+     - Three further draws of windows on the released layout.
+     - run r018
+   * - L6
+     - The README picture showed the wires and hid the floorplan, so units,
+       channels, port bands and the clock structure could not be seen.
+     - minor
+     - A picture with the wires hidden, macros named, cells coloured by unit
+       and subchannel, pins by edge and the clock trunks drawn.
+     - ``make floorplan_picture``, README

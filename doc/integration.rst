@@ -13,47 +13,70 @@ specification.
 Hand-off views
 ==============
 
-The Makefile builds every view from a clean checkout of the block's
-repository and the installed tools.
+``make views`` builds every view from a clean checkout of the block's
+repository and the installed tools, into ``build/flow/views/``. The text views
+that integration reads are also committed in ``views/``, each with a first
+line that names the make target. The sign-off run compares each committed copy
+with a fresh build.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 16 62
+   :widths: 26 14 12 48
 
-   * - View
-     - Format
+   * - File
+     - Corner or mode
+     - Committed
      - Content
-   * - Layout
-     - GDS
-     - The routed block merged with the SRAM layouts.
-   * - Abstract
-     - LEF
-     - Outline, pins, routing obstructions on M1 to M7, power straps on M8
-       and M9.
-   * - Timing views
-     - Liberty
-     - One file per corner (SS, TT, FF). Each is written on its own, so that
-       it carries its own corner's clock-to-output, and without an outside
-       driver on the clock pins, so that the chip's own drivers are not
-       counted twice.
-   * - Netlist
-     - Verilog
-     - The final netlist with scan chains stitched.
-   * - Parasitics
-     - SPEF
-     - One file per corner.
-   * - Constraints
-     - SDC
-     - One file per mode, ``func`` and ``shift``.
-   * - Routed database
-     - 
-     - The database that the views come from, for ECOs.
-   * - Pin order
-     - text
-     - The order given in `Pins`_, with each pin's layer and position.
-   * - Hold cells
-     - report
-     - Hold-buffer and delay-cell area per launch and capture domain pair.
+   * - ``potto_mfi.gds``
+     - all
+     - no
+     - The routed block, streamed with the standard cells' layouts. The kit
+       ships the SRAMs as abstracts only, so the 18 SRAM instances are empty
+       cells named as their LEF macros, to be merged with the memory
+       layouts of the chip's library.
+   * - ``potto_mfi.lef``
+     - all
+     - yes
+     - Outline, signal pins (M5 on the north and south edges, M4 on the
+       east edge), VDD and VSS on the M9 mesh, and obstructions over the
+       block on M1 to M9.
+   * - ``potto_mfi_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - SS, TT, FF
+     - no (about 4 MB each)
+     - Timing models, each written in a session of its own corner, so that it
+       carries that corner's clock-to-output, and from constraints without the
+       board's driving cell, which the chip's own drivers replace. The SRAMs
+       have typical views only, so every figure of a path through an SRAM is
+       an estimate at SS and FF.
+   * - ``potto_mfi.v``
+     - all
+     - no
+     - The final netlist, with scan chains, lockup latches and spare cells,
+       without fill and tap cells.
+   * - ``potto_mfi_ss.spef``, ``_tt.spef``, ``_ff.spef``
+     - SS, TT, FF
+     - no
+     - Parasitics of the routed block. The kit has one set of extraction
+       rules, so the three files hold the same extraction.
+   * - ``potto_mfi_func.sdc``, ``potto_mfi_shift.sdc``
+     - func, shift
+     - yes
+     - Each mode's constraints as the layout tool writes them behind the
+       built tree, with every object named and no file sourced.
+   * - ``potto_mfi_pins.tsv``
+     - all
+     - yes
+     - Every signal pin with its edge, its order along that edge from the
+       south-west corner, direction, layer and position.
+   * - ``potto_mfi_hold.rpt``
+     - func and shift at FF
+     - yes
+     - Hold-buffer and delay-cell area per launch and capture domain pair,
+       per budget row, and per pair and cause.
+   * - ``potto_mfi.odb``, ``potto_mfi.def``
+     - all
+     - no
+     - The routed database that the views come from, for ECOs, and its DEF.
 
 
 Clocks
@@ -94,6 +117,49 @@ and either sign moves the offset at the crossing flops, which must stay within
 60 ps of T/4. Any expected error must therefore be given back as a changed
 waveform, and the block timed again with it.
 
+The block's trees start at its pins. The chip's tree should deliver
+``clk_core`` and ``clk_phy`` to the pins early by the block's mean latency, so
+that the block's registers switch with the chip's own, and must keep the T/4
+between the two pins. The latencies from the pins, with extracted wires, are
+(run r018):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - ``clk_core`` mean latency
+     - 262.5 ps
+     - 205.6 ps
+     - 176.4 ps
+   * - ``clk_core`` insertion (latest)
+     - 294.6 ps
+     - 230.8 ps
+     - 200.7 ps
+   * - ``clk_core`` skew
+     - 17.8 ps
+     - 18.5 ps
+     - 21.9 ps
+   * - ``clk_phy`` mean latency
+     - 245.6 ps
+     - 195.6 ps
+     - 169.6 ps
+   * - ``clk_phy`` insertion (latest)
+     - 270.2 ps
+     - 213.7 ps
+     - 183.5 ps
+   * - ``clk_phy`` skew
+     - 10.1 ps
+     - 6.4 ps
+     - 4.6 ps
+
+The port budgets count from the mean ``clk_phy`` latency at the port
+registers, so a PHY times against its own clock edge delayed by that mean.
+``pclk`` and ``clk_ts`` are asynchronous to the rest and need no balance.
+
 
 Resets
 ======
@@ -106,6 +172,34 @@ reset on clock edges, so the clocks must run while a reset is asserted for the
 outputs to take their reset values, and ``rst_core_n`` should stay asserted
 until the PLL has locked. Each reset alone leaves the other domains running.
 In shift mode all three must be held at 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Reset alone
+     - In its own domain
+     - At the other ports
+   * - ``rst_core_n``
+     - Banks close, the queue and log empty, counters and descriptor
+       enables clear. The PHY ports pass nothing: DIMM outputs idle
+       (``cs_n`` all 1, ``wrdata_en`` 0) and host ``rddata_valid`` 0. Traffic
+       is taken from the third ``clk_phy`` edge after the pin rises.
+     - APB accesses are refused until the core is out of reset. The
+       timestamp runs on.
+   * - ``rst_apb_n``
+     - The slave ignores ``apb_psel`` and drives its outputs at 0, and
+       samples ``apb_psel`` from the third ``pclk`` edge after the pin rises.
+     - Traffic, injection, registers and the log are unchanged. An access in
+       progress takes full effect or none.
+   * - ``rst_ts_n``
+     - The counter holds 0 and ``ts_sync`` is ignored. It runs from the third
+       ``clk_ts`` edge after the pin rises.
+     - Records carry their timestamp valid bit at 0 until ``ts_valid``
+       returns.
+
+No port accepts a transfer while the logic behind it is in reset. The full
+behaviour is in the Potto-MFI interface, section Resets.
 
 
 Pins
@@ -151,6 +245,50 @@ clock pin has an empty track on either side.
 The PHYs should follow the same order, so that each device's wires run
 straight to the block and the nested paths of the two subchannels do not
 cross.
+
+
+PHY timing
+==========
+
+Every PHY port has its register at the pin, clocked by ``clk_phy``. The block
+is timed with these budgets outside it, each counted from the mean ``clk_phy``
+latency at the port registers, and the PHYs must meet them at the pins:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Ports
+     - Budget outside
+     - What the PHY must meet at the pins
+   * - ``host_*`` inputs
+     - 300 ps, minimum 0
+     - Data valid at most 300 ps after the ``clk_phy`` edge, and held until
+       that edge.
+   * - ``host_*`` outputs
+     - 300 ps, minimum 0
+     - The block drives new data within T - 300 = 366.7 ps of the edge. The
+       PHY may take up to 300 ps of setup and needs no hold past the edge.
+   * - ``dimm_*`` inputs
+     - 270 ps, minimum 0
+     - As the host side, with 270 ps.
+   * - ``dimm_*`` outputs
+     - 270 ps, minimum 0
+     - The block drives within 396.7 ps of the edge.
+
+The board drivers and loads of the sign-off are a BUFx4 and 4 fF on every
+pin. A minimum of 0 is the hardest case for hold at the inputs: the 707 PHY
+inputs that needed delay cells for it take about 120 um² of them (see the
+hold-cell report). A PHY that gives a larger minimum output delay frees them.
+
+Inside, the 712 core-to-port bits pass a latch that is open while ``clk_core``
+is low, beside their port registers, so that a word launched at a ``clk_core``
+edge is taken by its port register at the ``clk_phy`` edge 1.25 periods later,
+while the closed latch holds the previous word for the edge at T/4. Port-to-core data is
+taken at the next ``clk_core`` edge, 0.75 periods after the ``clk_phy`` edge.
+The PHYs see only the port registers, so neither transfer adds to their
+budgets, but the falling edge of ``clk_core`` matters (see Constraints and
+modes).
 
 
 Constraints and modes
@@ -219,24 +357,75 @@ Power
 
 VDD and VSS are on the block's M8 and M9 mesh. The chip must feed both rails at
 bump sites on a 50 um grid over the block, alternating VDD and VSS, or more
-densely. The block draws an estimated 120 mW at 1.5 GHz, of which 72 mW is its
-18 SRAMs at 4 mW each. The SRAM figure rests on typical-only views.
+densely; the sign-off takes its feed points at those sites, each as wide as
+the straps under a 16 um pad. On the sustained workload at 1.5 GHz the block
+draws @PWR@ mW, of which @PSR@ mW is its 18 SRAMs (run r018). The SRAM figure
+rests on typical-only views and is an estimate.
 
 The IR-drop limit of 3% per rail is shared between the levels, since their
-drops add. The block's grid is designed for at most 2% from its feed points to
-its cell rails. The chip's grid and package, from the supply to those feed
-points, must then stay within the remaining 1%, or within what the chip's own
-limit leaves after the block's 2%.
+drops add. The block's own static drop, from its feed points to its cell
+rails with each SRAM counted at 4 mW more, is @IRV@% on VDD and @IRG@% on
+VSS (run r018). The chip's grid and package, from the supply to those feed
+points, must stay within the rest of the 3%, @IRL@% on VDD, or within what the
+chip's own limit leaves after the block's share.
 
 
 Scan
 ====
 
-The block has 16 scan chains from ``scan_in[i]`` to ``scan_out[i]``. One
-chain holds the 1,424 port registers on ``clk_phy`` and the others hold about
-1,770 flops each. The exact lengths come with the final netlist. Each chain
-inverts its data at every flop, and lockup latches sit inside wherever a chain
-changes clock tree. For shift, the tester drives ``scan_en`` at 1, one clock of
-up to 100 MHz on all four clock pins, and all resets at 1. In functional mode
-``scan_en`` must be 0, and ``scan_out`` carries chain data that has no
-functional meaning.
+The block has 16 scan chains from ``scan_in[i]`` to ``scan_out[i]``, all
+stitched after placement. Their ports are on the south edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 36 36
+
+   * - Chains
+     - Flops
+     - Clock trees, in order
+     - Lockup latches
+   * - 0, 2, 4 to 6, 8 to 10, 12, 13
+     - 1,317
+     - ``clk_core``
+     - none
+   * - 3, 7, 11, 14
+     - 1,316
+     - ``clk_core``
+     - none
+   * - 1
+     - 1,317
+     - ``pclk`` (86 flops), ``clk_ts`` (97), ``clk_core`` (1,134)
+     - 2, on ``pclk`` and ``clk_ts``, each where the chain leaves that tree
+   * - 15
+     - 1,424
+     - ``clk_phy``, the port registers
+     - none
+
+Every chain ends on a flop of the clock that its ports are timed against in
+func, ``clk_phy`` for chain 15 and ``clk_core`` for the others. Each flop's
+only output is inverting, so a chain of an odd number of flops inverts (the
+chains of 1,317 flops) and the others do not. The exact order of each chain is
+written by the stitching stage with the final netlist.
+
+For shift, the tester holds ``scan_en`` at 1 and every reset pin at 1, and
+drives one clock of up to 100 MHz on all four clock pins. The shift
+constraints time ``scan_in`` and ``scan_out`` against that clock with 2 ns
+outside the block in each direction, so the tester may change ``scan_in`` up
+to 2 ns after a rising edge and strobe ``scan_out`` up to 2 ns before the
+next. In functional mode ``scan_en`` must be 0, and ``scan_out`` carries chain
+data that has no functional meaning.
+
+
+Spare cells
+===========
+
+672 spare cells in 56 groups stand over the block for metal-only changes: 20
+groups in each subchannel, 6 along each port band and 4 in the south-west
+block. A group holds two INVx2, a BUFx2, two NAND2x1, two NOR2x1, an AOI22x1,
+an OAI22x1, an XOR2x2, a DFFHQNx1 and the TIELOx1 that ties every input of
+the group low. Outputs are open, and the flop is clocked by ``clk_phy`` in the
+port bands and by ``clk_core`` elsewhere. Their names begin with
+``spare_REGION_GROUP_``, so each can be found in the netlist and the database.
+A change uses a spare by cutting its inputs from the group's tie net and
+wiring its pins to the nets of the fix on M2 and above; the cell layers stay
+as they are.

@@ -518,6 +518,16 @@ filled to 15 to 25%. The regions therefore only guide placement and are not
 fenced. They are redrawn from the first synthesis, and the outline is fixed at
 RTL freeze.
 
+The placer keeps the two subchannels apart but not in these regions. In run
+r018 the sc0 logic fills the north part of the core east of the west columns,
+and the sc1 logic the east part below it, the strip east of the south SRAM row
+and the SW block, where sc1's range match stands beside the clock pins (README
+picture).
+The port registers of each subchannel stay in their halves of both PHY edges.
+The paths that matter, the port registers against the pins and the SRAM
+interface registers in the channels, are where the regions put them, and
+timing is met with the placer's arrangement.
+
 Macros
 ------
 
@@ -801,8 +811,8 @@ leaf clusters, of about 20 flops each. The two trees run side by side with the
 same structure down to the last level, so that their insertion delays track.
 
 The budget at SS is built stage by stage for the farthest load. Cell delays
-are from the SS views (SLVT), with wires on M6 and M7 at about 12 ohm/um and
-0.16 fF/um, repeated every 75 um or less.
+are from the SS views (SLVT), with wires on M6 and M7 at about 11 ohm/um and
+0.15 fF/um (see `Clock wire estimate`_), repeated every 75 um or less.
 
 .. list-table::
    :header-rows: 1
@@ -864,13 +874,121 @@ not. The lead also helps hold on the core-to-port paths.
 The SRAM clock pins are taken from the register tree, not from a separate
 macro tree, and are tapped so that they arrive about 30 ps before their
 interface flops. This gives the SRAM read path more time and the SRAM inputs
-more hold margin. In run r013 the leads at SS run from 4 to 71 ps. The
-far SRAMs (the sc0 tag ways and column W1) are tapped high in
-the tree, and the tree stage prices their long wires at about twice the routed
-delay (128 ps estimated for 130 um, 55 ps routed), so they arrive earlier than
-planned. Setup and hold into every SRAM are met at every corner with these
-leads. ``pclk`` and ``clk_ts`` have small RVT trees inside the SW
-block.
+more hold margin. Each SRAM is tapped through a buffer of its own from the net
+above its wrapper registers whose arrival, with the buffer, comes nearest that
+lead. Nets within 60 um of the clock pin are tried first; where none of them
+comes within 6 ps of the lead, every net that the registers share is tried,
+and the nearer tap stays. ``pclk`` and ``clk_ts`` have small RVT trees inside
+the SW block.
+
+Clock wire estimate
+-------------------
+
+The tree is balanced before routing, on estimated wires. Up to run r016 the
+tree stage priced every clock net at the layout tool's signal estimate of
+32.3 ohm/um and 0.173 fF/um, because its placement estimate ignores a separate
+setting for clock wires. Long clock wires then read about twice their routed
+delay: the 117 um tap of the sc0 way 1 SRAM read 125.7 ps at the tree stage
+and 65.1 ps extracted, with 236 ps of slew at the pin against 102 ps. Far
+SRAMs were therefore tapped too high and arrived early (leads of 4 to 71 ps
+at SS in r013). The tree stage now estimates wires from the kit's extraction
+rules, the same rules that extract the routed design.
+
+``scripts/clock_wire_rc.py`` fits the clock wires' resistance and capacitance
+per layer to a routed database and its parasitics: each clock net's routed
+length per layer from the DEF against its extracted total R and C, by least
+squares with one term for each via. On the 1,774 clock nets of run r013 over
+2 um long it gives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 20 22 22
+
+   * - Layer
+     - Share of clock wire
+     - ohm/um
+     - fF/um
+     - Signal estimate (ohm/um, fF/um)
+   * - M2
+     - 12.4%
+     - 32.3
+     - 0.196
+     - 46.2, 0.185
+   * - M3
+     - 28.4%
+     - 32.7
+     - 0.131
+     - 36.3, 0.154
+   * - M4
+     - 21.0%
+     - 18.7
+     - 0.142
+     - 20.3, 0.189
+   * - M5
+     - 9.1%
+     - 16.8
+     - 0.150
+     - 19.3, 0.172
+   * - M6
+     - 15.0%
+     - 11.0
+     - 0.148
+     - 11.9, 0.176
+   * - M7
+     - 14.1%
+     - 10.6
+     - 0.149
+     - 12.5, 0.147
+   * - Mean by length
+     - 59,078 um
+     - 21.9
+     - 0.148
+     -
+
+Each via adds about 16 ohm. The routed length of the SRAM taps is 1.005 times
+the placement estimate, and that of the tree nets 1.43 times their half
+perimeter and 0.96 times their spanning tree, so the length of the estimate
+holds and only its price per micron was wrong. With the extraction rules, the
+tree-stage arrival at five SRAM clock pins of r013 came within 3.5 ps of the
+extracted one (216.3 against 217.5 ps at the sc0 way 1 SRAM, for example).
+
+The tree stage and the extracted layout then agree:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure at SS
+     - r013, extracted
+     - r018, tree stage
+     - r018, extracted
+   * - ``clk_core`` insertion, skew
+     - 300.8, 28.1 ps
+     - 313.5, 15.3 ps
+     - 294.6, 17.8 ps
+   * - ``clk_core`` quadrant means
+     - not reported
+     - 279.4 to 283.0 ps
+     - 262.3 to 263.7 ps
+   * - ``clk_core`` quadrant skews
+     - not reported
+     - 11.0 to 14.9 ps
+     - 9.4 to 17.8 ps
+   * - ``clk_phy`` insertion, skew
+     - 265.3, 10.4 ps
+     - 289.7, 9.1 ps
+     - 270.2, 10.1 ps
+   * - SRAM clock leads
+     - 4.3 to 70.9 ps
+     - 13.6 to 33.8 ps
+     - 14.8 to 35.5 ps
+
+The tree stage reads every latency about 19 ps high, alike for all loads, so
+the balance holds. At SS every SRAM now leads its registers by 14.8 to 35.5 ps,
+within 20 ps of the planned 30. The lead is tree delay and shrinks at the
+faster corners, where the cells speed up and the long tap wires do not: 0.4 to
+30.5 ps at TT and -8.5 to 28.0 ps at FF (run r018). Setup and hold into and
+out of every SRAM are met at all three corners in both modes.
 
 The clock insertion script measures insertion delay, skew within each tree and
 the offset at the crossing flops at every corner.
@@ -957,83 +1075,103 @@ Hold-cell area
 
 The hold cells must stay under 7% of the cell area, about 1,060 um² at the
 middle of the estimate. The hold cells (HB1xp67 to HB4xp67) must be allowed in
-the flow's cell lists, which exclude them by default. The budget is set per
-launch and capture domain pair, and a script reports the area per pair from
-the first placed run.
+the flow's cell lists, which exclude them by default. Every cell of those
+masters counts, whatever placed it, so the port buffers that repair has
+resized to HB1xp67 count as well.
+
+The budget is drawn by cause. The report of the final database
+(``scripts/hold_report.tcl``, func and shift at FF) charges each cell to the
+functional domain pair of its worst func path, and to the mode and endpoint
+of the path through it with the least hold slack. Cells whose worst path ends
+on an SI pin or a scan port, and cells that only the shift mode's single test
+clock needs, go to the shift row; cells whose func path ends on an SRAM pin go
+to the SRAM row; func paths from a PHY input pin to its port register, and
+from ``clk_core`` to ``clk_phy``, go to their rows. The final check fails when
+a row or the total exceeds its budget.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 48 22
+   :widths: 28 50 22
 
-   * - Domain pair
+   * - Row
      - Need
      - Budget (um²)
-   * - ``clk_core`` to ``clk_phy``
-     - 712 bits, about 150 ps each at FF, see above
-     - 400
+   * - Core to port, ``clk_core`` to ``clk_phy``
+     - Nearly none: the port latches hold each word until the T/4 edge has
+       passed (design review C1).
+     - 100
    * - ``clk_core`` to SRAM inputs
      - 50 ps SRAM hold (typical-only view, estimate), less the 30 ps early
        tap and the launching flop's 44 ps. Few of the 1,596 inputs need a
        cell.
      - 50
    * - Test clock in shift
-     - Chains stitched cluster by cluster, about 1,400 changes of leaf
-       cluster with up to 60 ps of skew, about one HB4xp67 each
+     - SI hops that change clock-gate branch (about 260 cells after the
+       stitch by gate), and the D and port paths that one test clock on all
+       four trees times with no lead between ``clk_core`` and ``clk_phy``
+       (about 1,650 cells).
      - 350
    * - PHY inputs to ``clk_phy``
-     - Input delay minimum 0, port registers up to 30 ps after the mean, one
-       small cell on about half of the 712 inputs (about 30 um²)
-     - in the rest
-   * - All others
-     - ``clk_core`` internal, ``pclk``, ``clk_ts``, PHY inputs
+     - Input delay minimum 0 at the mean arrival, port registers up to 30 ps
+       after the mean: two or three small cells on most of the 712 inputs.
      - 150
+   * - All others
+     - Internal ``clk_core``, ``pclk`` and ``clk_ts`` paths.
+     - 100
    * - Total
      -
-     - 950
+     - 750
 
-The budget leaves about 110 um² of the 7% in hand. It was drawn for the
-plan's multicycle transfer; with the port latches (design review C1) the
-core-to-port pair needs almost nothing, and the area moved to the pairs that
-the shift paths and the internal paths load. The script's report of run r011
-(func, FF) gives:
+The first budget, of 950 um², was drawn for the plan's multicycle transfer,
+with 400 um² for the core-to-port bits and 30 um² for the PHY inputs inside
+the rest. With the port latches the core-to-port row needs almost nothing,
+while a minimum input delay of 0 costs the PHY inputs about four times the
+first guess, so both rows are drawn from what run r016 measured. The report of
+run r018 gives (1.84% of 14,941.69 um² of cells):
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20
+   :widths: 40 15 20 25
 
-   * - Launch to capture
+   * - Row
      - Cells
      - Area (um²)
-   * - ``clk_core`` to ``clk_core``
-     - 4,693
-     - 279.76
-   * - ``clk_core`` to ``clk_phy``
-     - 4
-     - 0.23
-   * - ``clk_phy`` to ``clk_core``
-     - 641
-     - 51.25
-   * - ``clk_phy`` to ``clk_phy``
-     - 2,738
-     - 199.75
-   * - ``pclk`` to ``pclk``
-     - 297
-     - 21.30
-   * - ``clk_ts`` to ``clk_ts``
-     - 14
-     - 0.82
-   * - On no timed path in func
-     - 128
-     - 10.67
+     - Budget (um²)
+   * - Core to port
+     - 33
+     - 1.94
+     - 100
+   * - SRAM inputs
+     - 59
+     - 3.50
+     - 50
+   * - Test clock in shift
+     - 1,909
+     - 122.22
+     - 350
+   * - of which SI pins and scan ports
+     - 259
+     - 15.31
+     -
+   * - PHY inputs
+     - 1,708
+     - 115.87
+     - 150
+   * - All others
+     - 534
+     - 31.26
+     - 100
    * - Total
-     - 8,515
-     - 563.78 (3.71% of 15,200.71)
+     - 4,243
+     - 274.79
+     - 750
 
-The script counts every cell of the hold-cell masters, whatever placed it.
-The area stays within the 7% and within the 950 um² of the budget as a whole. SLVT is kept for the clock
-trees and for timing repair. Synthesis maps to RVT and LVT first, and the
-limit of 28% leaves room for about 25,000 SLVT cells.
+The hold cells take 1.84% of the cell area, against the limit of 7%. The
+hand-off view ``potto_mfi_hold.rpt`` gives the same area per launch and
+capture domain pair, and per pair and cause.
 
+SLVT is kept for the clock trees and for timing repair. Synthesis maps to RVT
+and LVT first, and the limit of 28% leaves room for about 25,000 SLVT cells.
 
 Test
 ====
@@ -1042,12 +1180,19 @@ Scan
 ----
 
 Every functional flop except the reset synchronizers is an SDFH scan flop. The
-16 chains are stitched after placement, follow placement cluster by cluster,
-and keep to one clock tree where they can. The 1,424 port registers on
+16 chains are stitched after placement. The 1,424 port registers on
 ``clk_phy`` form one chain along the north and east bands. The other 15
-chains share the rest, about 1,770 flops each. Wherever a chain passes from
-one tree to another, it takes a lockup latch (DLLx1) clocked by the launching
-tree. A chain never ends on the first flop of a synchronizer. The SDFHx1 has
+chains cut the rest into equal parts of 1,316 or 1,317 flops along a Hilbert
+order of the core, so each holds a compact region. ``pclk`` and ``clk_ts``
+have fewer flops than a chain and join whole the chain that holds most of
+them. Within a chain each tree is one run, and the run of the clock that the
+chain's ports are timed against comes last, so that every chain ends on that
+clock. Within a run, the flops of one clock gate follow each other, because a
+hop between two gates' branches has their skew to cover: ordered by place
+alone, 4,951 hops needed hold cells in run r015, and 300 in r016 once each
+gate's flops were kept together. Wherever a chain passes from one tree to
+another, it takes a lockup latch (DLLx1) clocked by the launching tree. A
+chain never ends on the first flop of a synchronizer. The SDFHx1 has
 only an inverting output, so each chain inverts its data at every stage.
 
 In shift mode ``scan_en`` is 1, one 100 MHz test clock drives all four trees,

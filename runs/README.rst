@@ -174,3 +174,47 @@ that decided something are beside this table.
      - 95,245
      - 15,248
      - `r014 <r014_signoff.rst>`_
+   * - r015
+     - ef28974, before the stitch by clock gate
+     - GDS, spare cells, chains end on their ports' clock
+     - +24.4
+     - 0
+     - +6.8 (FF)
+     - 0
+     - 0
+     - see record
+     - see record
+     - `r015 <r015_spares_chain_ends.rst>`_
+   * - r016
+     - ef28974
+     - GDS, chains by clock gate
+     - +11.9
+     - 0
+     - +3.8 (shift, SS)
+     - 0
+     - 0
+     - see record
+     - 15,102
+     - `r016 <r016_chains_by_clock_gate.rst>`_
+   * - r017
+     - bd31be1
+     - GDS and views, clock wires from the extraction rules
+     - +28.1
+     - 0
+     - +0.8 (shift, SS)
+     - 0
+     - 0
+     - 91,753
+     - 15,020
+     - `r017 <r017_clock_wire_estimate.rst>`_
+   * - r018
+     - b63e2bd
+     - GDS and views, SRAM taps from any shared net
+     - +16.8
+     - 0
+     - +5.8 (FF)
+     - 0
+     - 0
+     - 91,362
+     - 14,942
+     - `r018 <r018_sram_taps.rst>`_

@@ -43,4 +43,4 @@ Open: the SRAM clock leads at SS run from 4 to 71 ps against the planned 30 ps. 
 estimate at the tree stage overprices (130 um: 128 ps estimated, 55 ps routed), so they arrive
 early. Hold into them is met.
 
-.. image:: layout.png
+.. image:: route_r013.png
