@@ -11,6 +11,17 @@ set lockup_master [$db findMaster DLLx1_ASAP7_75t_R]
 set port_buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
 set trees {clk_core clk_phy pclk clk_ts}
 
+# the instance that drives a net, or NULL
+proc net_driver {net} {
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  return $driver
+}
+
 # clock tree of a register, traced back through clock gates and buffers to its port
 proc clock_tree {inst} {
   set net [[$inst findITerm CLK] getNet]
@@ -21,12 +32,7 @@ proc clock_tree {inst} {
     foreach bterm [$net getBTerms] {
       return [$bterm getName]
     }
-    set driver NULL
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
+    set driver [net_driver $net]
     if {$driver eq "NULL"} {
       break
     }
@@ -172,12 +178,7 @@ set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
 proc clock_branch {inst} {
   set net [[$inst findITerm CLK] getNet]
   while {$net ne "NULL"} {
-    set driver NULL
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
+    set driver [net_driver $net]
     if {$driver eq "NULL"} {
       break
     }
@@ -233,12 +234,7 @@ proc order_by_tree {part port_tree} {
 proc tie_cone {net} {
   set cone {}
   while {1} {
-    set driver NULL
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
+    set driver [net_driver $net]
     if {$driver eq "NULL" && ![llength $cone]} {
       return {}
     }
