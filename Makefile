@@ -29,11 +29,12 @@ final_check_case:
 
 # the whole sign-off: the layout from the committed files, the sign-off command, and the
 # project's own checks; every step runs, and the target fails if any did
-# make release runs it at the release bars and records the figures in runs/signoff.csv
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, and make release runs the
+# whole sign-off at the release bars, which compare the figures with that record
 SIGNOFF_FLAGS ?=
 .PHONY: signoff release
 release:
-	$(MAKE) THREADS=$(THREADS) SIGNOFF_FLAGS="--release --record" signoff
+	$(MAKE) THREADS=$(THREADS) SIGNOFF_FLAGS=--release signoff
 
 signoff:
 	@status=0; \

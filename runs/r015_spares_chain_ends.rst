@@ -30,7 +30,9 @@ SRAM clock leads, SS (ps)             4.3 to 70.9    -19.2 to 71.3
 
 The sign-off command's structure, equivalence and crossing checks passed on this database
 (``--only structure,crossings,exceptions,constrained,sdc,equiv``): structure 7 of 7 with no
-entry for the spares, crossings 7 of 7 without the removed entry. The equivalence job of
+entry for the spares, equivalence 6 of 6, crossings 7 of 7 without the removed entry. The
+constraint checks of that run were stopped unfinished after 50 minutes, once the next run had
+replaced the database; the release run r019 judges them. The equivalence job of
 ``make equiv`` passed on the r013 netlist with a spare group added by hand, so spare flops need
 no setting there.
 

@@ -43,4 +43,11 @@ Other figures: func setup WNS +16.8, +85.5 and +116.7 ps at SS, TT and FF; hold 
 SS; no router violation; hold cells 274.79 um2 (1.84% of 14,941.69 um2); SLVT 12.12% of cells;
 672 spare cells (0.50%).
 
+The README picture of r013 showed the routed wires, which hid the floorplan. It is now drawn
+by ``make floorplan_picture`` from the routed DEF of r018, with the wires hidden, the macros
+named, the cells coloured by subchannel and unit, the pins by edge and the clock trunks in red
+(``layout.png``, 699 x 757 pixels, 138 kB). It shows the subchannels placed apart but outside
+the regions that the floorplan drew for them; the specification's section Outline and regions
+now says so. The wire picture of r018 stays below.
+
 .. image:: route_r018.png
