@@ -357,7 +357,7 @@ Power
 
 VDD and VSS are on the block's M8 and M9 mesh. The chip must feed both rails at
 bump sites on a 50 um grid over the block, alternating VDD and VSS, or more
-densely; the sign-off takes its feed points at those sites, each as wide as
+densely. The sign-off takes its feed points at those sites, each as wide as
 the straps under a 16 um pad. On the sustained workload at 1.5 GHz the block
 draws @PWR@ mW, of which @PSR@ mW is its 18 SRAMs (run r018). The SRAM figure
 rests on typical-only views and is an estimate.
@@ -427,5 +427,5 @@ the group low. Outputs are open, and the flop is clocked by ``clk_phy`` in the
 port bands and by ``clk_core`` elsewhere. Their names begin with
 ``spare_REGION_GROUP_``, so each can be found in the netlist and the database.
 A change uses a spare by cutting its inputs from the group's tie net and
-wiring its pins to the nets of the fix on M2 and above; the cell layers stay
-as they are.
+wiring its pins to the nets of the fix on M2 and above, so the cell layers
+stay as they are.

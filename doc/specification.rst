@@ -1084,10 +1084,10 @@ The budget is drawn by cause. The report of the final database
 functional domain pair of its worst func path, and to the mode and endpoint
 of the path through it with the least hold slack. Cells whose worst path ends
 on an SI pin or a scan port, and cells that only the shift mode's single test
-clock needs, go to the shift row; cells whose func path ends on an SRAM pin go
-to the SRAM row; func paths from a PHY input pin to its port register, and
-from ``clk_core`` to ``clk_phy``, go to their rows. The final check fails when
-a row or the total exceeds its budget.
+clock needs, go to the shift row. Cells whose func path ends on an SRAM pin go
+to the SRAM row. Func paths from a PHY input pin to its port register, and
+from ``clk_core`` to ``clk_phy``, have rows of their own. The final check fails
+when a row or the total exceeds its budget.
 
 .. list-table::
    :header-rows: 1
@@ -1097,8 +1097,8 @@ a row or the total exceeds its budget.
      - Need
      - Budget (um²)
    * - Core to port, ``clk_core`` to ``clk_phy``
-     - Nearly none: the port latches hold each word until the T/4 edge has
-       passed (design review C1).
+     - Nearly none, because the port latches hold each word until the T/4
+       edge has passed (design review C1).
      - 100
    * - ``clk_core`` to SRAM inputs
      - 50 ps SRAM hold (typical-only view, estimate), less the 30 ps early

@@ -7,7 +7,7 @@ functional constraints.
 
 Cause. Two findings of the layout review. The specification promised spare cells that no
 script placed. Chain 1 ended on a timestamp flop, so in func a ``clk_ts`` path reached
-``scan_out[1]``, which the constraints time against ``clk_core``; the configuration listed that
+``scan_out[1]``, which the constraints time against ``clk_core``. The configuration listed that
 crossing as not verified and the constraints gave it a clause of its own.
 
 Fix. A spare stage between stitching and the clock tree places 56 groups of twelve cells (gates,
@@ -32,7 +32,7 @@ The sign-off command's structure, equivalence and crossing checks passed on this
 (``--only structure,crossings,exceptions,constrained,sdc,equiv``): structure 7 of 7 with no
 entry for the spares, equivalence 6 of 6, crossings 7 of 7 without the removed entry. The
 constraint checks of that run were stopped unfinished after 50 minutes, once the next run had
-replaced the database; the release run r019 judges them. The equivalence job of
+replaced the database. The whole sign-off run r019 judges them. The equivalence job of
 ``make equiv`` passed on the r013 netlist with a spare group added by hand, so spare flops need
 no setting there.
 

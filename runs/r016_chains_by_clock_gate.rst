@@ -28,7 +28,7 @@ func setup WNS, SS (ps)               +24.4          +11.9
 hold WNS, worst of all (ps)           +6.8 (FF)      +3.8 (shift, SS)
 ===================================== ============== ==============
 
-The scan wires grew by 40 mm of half-perimeter, 5% of the placed wire; global routing still
+The scan wires grew by 40 mm of half-perimeter, 5% of the placed wire, and global routing still
 ended without overflow and detailed routing without a violation. The clock figures of r016 at
 SS, measured again on its final database after the quadrant report was added: ``clk_core``
 299.8 ps insertion and 26.7 ps skew, ``clk_phy`` 269.0 and 9.0 ps, crossing offset 129.7 to

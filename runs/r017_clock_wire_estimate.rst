@@ -15,7 +15,7 @@ tree-stage estimate          20.24       3.78      103.6       125.7       236
 extracted                    17.41       1.23      43.7        65.1        102
 ============================ =========== ========= =========== =========== ============
 
-Length (1.005 of the estimate), the SRAM pin and the driver agreed; the price per micron did
+Length (1.005 of the estimate), the SRAM pin and the driver agreed, and the price per micron did
 not. The fit of ``scripts/clock_wire_rc.py`` on r013 gives 11.0 and 10.6 ohm/um on M6 and M7,
 21.9 ohm/um and 0.148 fF/um as the mean by length over all clock wire, and 16 ohm a via (the
 table is in the specification, section Clock tree). Setting the clock wires to these values
@@ -40,6 +40,6 @@ stages agree within 2 ps on every SRAM, and the tree stage reads every latency a
 leads lie within 10 to 50 ps. The sc0 ways 0 and 3 keep 2.0 and 5.2 ps: their taps were taken
 from nets within 60 um that missed the lead, which r018 mends in the tap procedure.
 
-Other figures: func setup WNS +28.1, +84.2 and +115.8 ps at SS, TT and FF; hold WNS +20.4,
-+12.1, +5.6 ps in func and +0.8, +12.1, +7.0 ps in shift; no router violation; hold cells
-265.44 um2 (1.77% of the cell area); 672 spare cells.
+Other figures: func setup WNS +28.1, +84.2 and +115.8 ps at SS, TT and FF. Hold WNS +20.4,
++12.1 and +5.6 ps in func, and +0.8, +12.1 and +7.0 ps in shift. No router violation, hold
+cells 265.44 um2 (1.77% of the cell area), 672 spare cells.

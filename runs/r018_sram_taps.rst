@@ -38,10 +38,10 @@ The lead is tree delay, so it shrinks at the faster corners, where the cells spe
 long tap wires do not. Setup and hold into and out of every SRAM are met at SS, TT and FF in both
 modes.
 
-Other figures: func setup WNS +16.8, +85.5 and +116.7 ps at SS, TT and FF; hold WNS +18.6,
-+11.2, +5.8 ps in func and +5.9, +11.2, +6.3 ps in shift; crossing offset 134.5 to 158.3 ps at
-SS; no router violation; hold cells 274.79 um2 (1.84% of 14,941.69 um2); SLVT 12.12% of cells;
-672 spare cells (0.50%).
+Other figures: func setup WNS +16.8, +85.5 and +116.7 ps at SS, TT and FF. Hold WNS +18.6,
++11.2 and +5.8 ps in func, and +5.9, +11.2 and +6.3 ps in shift. Crossing offset 134.5 to
+158.3 ps at SS, no router violation, hold cells 274.79 um2 (1.84% of 14,941.69 um2), SLVT
+12.12% of cells, 672 spare cells (0.50%).
 
 The README picture of r013 showed the routed wires, which hid the floorplan. It is now drawn
 by ``make floorplan_picture`` from the routed DEF of r018, with the wires hidden, the macros
