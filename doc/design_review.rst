@@ -707,7 +707,7 @@ each has a run record.
      - A flow stage after stitching places 56 groups of twelve cells over the
        subchannels, the port bands and the SW block, inputs tied low and
        outputs open, off the scan chains (specification, Spare cells).
-     - final check ``spare_cells``, runs r015 to r017
+     - final check ``spare_cells``, runs r015 to r018
    * - L2
      - The tree stage priced every clock wire at the signal estimate of
        32.3 ohm/um, whatever the clock setting said, so a 117 um SRAM tap
@@ -740,8 +740,9 @@ each has a run record.
    * - L5
      - The sign-off DRC deck ran on 106 of the die's 529 windows, a fifth.
      - minor
-     - Three further draws of windows on the released layout.
-     - run r018
+     - Three further draws of windows on the released layout, each with no
+       violation.
+     - run r020
    * - L6
      - The README picture showed the wires and hid the floorplan, so units,
        channels, port bands and the clock structure could not be seen.
