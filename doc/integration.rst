@@ -359,14 +359,14 @@ VDD and VSS are on the block's M8 and M9 mesh. The chip must feed both rails at
 bump sites on a 50 um grid over the block, alternating VDD and VSS, or more
 densely. The sign-off takes its feed points at those sites, each as wide as
 the straps under a 16 um pad. On the sustained workload at 1.5 GHz the block
-draws @PWR@ mW, of which @PSR@ mW is its 18 SRAMs (run r018). The SRAM figure
+draws 195.4 mW, of which 147.2 mW is its 18 SRAMs (sign-off run r019). The SRAM figure
 rests on typical-only views and is an estimate.
 
 The IR-drop limit of 3% per rail is shared between the levels, since their
 drops add. The block's own static drop, from its feed points to its cell
-rails with each SRAM counted at 4 mW more, is @IRV@% on VDD and @IRG@% on
-VSS (run r018). The chip's grid and package, from the supply to those feed
-points, must stay within the rest of the 3%, @IRL@% on VDD, or within what the
+rails with each SRAM counted at 4 mW more, is 1.11% on VDD and 1.07% on
+VSS (sign-off run r019). The chip's grid and package, from the supply to those feed
+points, must stay within the rest of the 3%, 1.89% on VDD, or within what the
 chip's own limit leaves after the block's share.
 
 

@@ -218,3 +218,25 @@ that decided something are beside this table.
      - 91,362
      - 14,942
      - `r018 <r018_sram_taps.rst>`_
+   * - r019
+     - 8e5da99
+     - whole sign-off of the r018 database, rebuilt from an empty folder, with --record, SIGNOFF PASS
+     - +19.1 (sign-off)
+     - 0
+     - +5.6 (sign-off, FF)
+     - 0
+     - 0
+     - 91,344
+     - 14,942
+     - `r019 <r019_signoff.rst>`_
+   * - r020
+     - b63e2bd
+     - three further DRC draws of the r018 layout
+     - 
+     - 
+     - 
+     - 
+     - 0 in each
+     - 
+     - 
+     - `r020 <r020_drc_draws.rst>`_

@@ -7,12 +7,13 @@ descriptors that software loads over APB3: masked range descriptors, a four-way 
 and a sticky overlay that forces stuck faults on every later read. Every injection is logged with
 a timestamp. It is one flat block in ASAP7 at 1.5 GHz with 18 SRAMs and about 85,000 cells.
 
-![placed and routed layout](runs/layout.png)
+![floorplan of the routed block: sc0 logic cyan, sc1 logic orange, shared units magenta, port registers green and yellow, clock trunks red, pins by edge](runs/layout.png)
 
-The design is **signed off**: the committed flow builds the r013 database, and the whole
-sign-off run r014 on it gave SIGNOFF PASS (29 checks passed, 5 not applicable;
-`runs/r014_signoff.rst`). The earlier database r011 passed in the same way (r012).
-`signoff/pending` is empty.
+The design is **signed off**: the committed flow builds the r018 database, and the whole
+sign-off run r019 on it, from an empty build folder, gave SIGNOFF PASS (30 checks passed, 4 not
+applicable; `runs/r019_signoff.rst`), with the project's own checks passing on the same build.
+Three further DRC draws on the same layout found no violation (r020). `signoff/pending` is
+empty.
 
 The RTL is frozen at commit 5e0cf9d (freeze declared in this README at the commit that adds
 this line). The outline at freeze, 220.0 x 220.05 um at 62.1%, is derived in the specification
@@ -21,31 +22,32 @@ a review or a failing test.
 
 ## Targets and results
 
-Figures from the flow's own reports name their run in `runs/`; r013 is the database that the
-committed flow builds. Sign-off figures come from the whole run r014 on r013.
+Flow figures come from r018, the database that the committed flow builds, which the sign-off
+run r019 built again from an empty folder with the same results. Sign-off figures come from r019.
 
 | target (Potto-MFI requirements) | limit | measured | run |
 |---|---|---|---|
-| clock | 1.5 GHz (666.7 ps) | met: flow setup WNS +14.3 ps (func SS); sign-off setup slack +18.6 ps, 39 of 39 items | r013, r014 |
-| hold at SS, TT, FF, both modes | no negative slack | worst +6.0 ps in the flow, +5.4 ps in sign-off (FF) | r013, r014 |
-| throughput | 1 BL16 burst per subchannel in 4 cycles | 4.00 cycles per burst | bench run workload |
-| read latency, PHY to PHY | at most 5 cycles | 5 | bench run workload |
-| command and write-data latency | at most 3, equal | 3 and 3 | bench run workload |
-| clk_core, clk_phy insertion from the pin | at most 380 ps | 300.8 and 265.3 ps at SS | r013 |
-| skew within each tree | at most 60 ps | 28.1 ps (clk_core, SS), 10.4 ps (clk_phy, SS) | r013 |
-| crossing offset | T/4 within 60 ps (106.7 to 226.7 ps) | 122.7 to 152.4 ps at SS (port latches at their falling edge) | r013 |
-| hold buffers and delay cells | under 7% of cell area | 3.40% (518.3 um2) | r013 |
-| SLVT cells | at most 28% | 10.49% | r013 |
-| utilization | 62% | 62.1% placed and stitched | r011 |
-| aspect ratio | 1.0 to 1.25 | 1.0002 (220.0 x 220.05 um core) | r011 |
-| pin sides | host north, DIMM east, APB, timestamp and clocks south-west | as required (floorplan check) | r011 |
-| signal layers | M1 to M7 | M2 to M7 | r011 |
-| static IR drop per rail | within 3% at 4 mW per SRAM | 1.11% VDD, 1.07% VSS (sign-off, workload power) | r014 |
-| placed cells | about 85,000 | 85,422 placed at 27 range descriptors (a choice within the accepted 16 to 64), 95,245 after clock tree and repair | r003, r013 |
-| SRAMs | 18 | 18 | r011 |
-| router violations | none | 0 | r011, r013 |
-| bench coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | r014 |
-| mutants caught | all | 30 of 30, and 20 of 20 in control logic | r014 |
+| clock | 1.5 GHz (666.7 ps) | met: flow setup WNS +16.8 ps (func SS); sign-off setup slack +19.1 ps, 39 of 39 items | r018, r019 |
+| hold at SS, TT, FF, both modes | no negative slack | worst +5.8 ps in the flow (func FF), +5.6 (func FF) ps in sign-off | r018, r019 |
+| throughput | 1 BL16 burst per subchannel in 4 cycles | 4.00 cycles per burst | bench run workload, r019 |
+| read latency, PHY to PHY | at most 5 cycles | 5 | bench run workload, r019 |
+| command and write-data latency | at most 3, equal | 3 and 3 | bench run workload, r019 |
+| clk_core, clk_phy insertion from the pin | at most 380 ps | 294.6 and 270.2 ps at SS | r018 |
+| skew within each tree | at most 60 ps | 17.8 ps (clk_core, SS), 10.1 ps (clk_phy, SS), 21.9 ps at most at any corner | r018 |
+| crossing offset | T/4 within 60 ps (106.7 to 226.7 ps) | 134.5 to 158.3 ps at SS, 146.6 to 164.8 ps at FF (port latches at their falling edge) | r018 |
+| hold buffers and delay cells | under 7% of cell area | 1.84% (274.79 um2), every budget row met | r018 |
+| SLVT cells | at most 28% | 12.12% | r018 |
+| utilization | 62% | 62.1% placed and stitched | r018 |
+| aspect ratio | 1.0 to 1.25 | 1.0002 (220.0 x 220.05 um core) | r018 |
+| outline at RTL freeze (die area) | 49,500 to 50,000 um2 | 49,748.2 um2 | r019 |
+| pin sides | host north, DIMM east, APB, timestamp and clocks south-west | as required (floorplan check) | r018 |
+| signal layers | M1 to M7 | M2 to M7 | r018 |
+| static IR drop per rail | within 3% at 4 mW per SRAM | 1.11% VDD, 1.07% VSS (sign-off, workload power) | r019 |
+| placed cells | about 85,000 | 85,422 placed at 27 range descriptors (a choice within the accepted 16 to 64), 91,362 after clock tree, repair and 672 spare cells | r003, r018 |
+| SRAMs | 18 | 18 | r018 |
+| router violations | none | 0, and no global-route overflow | r018 |
+| bench coverage | 90% of lines and branches | 100% of lines, 99.63% of branches | r019 |
+| mutants caught | all | 30 of 30, and 20 of 20 in control logic | r019 |
 
 ## Status
 
@@ -54,9 +56,12 @@ The bench passes its eleven runs on the RTL and on both netlists. The two Murphi
 (`make model`) find no error, and each of their 13 planted faults is found. The routed netlist
 proves equal to the RTL.
 
-The committed flow takes the design from RTL to GDS in about 12 minutes on 8 threads (r013): no
-router violation, no overflow, setup and hold met at SS, TT and FF in both modes, and the clock
-targets met with margin. The whole sign-off run r014 passed every check on r013.
+The committed flow takes the design from RTL to GDS and the hand-off views in about 13 minutes on
+8 threads (r018): no router violation, no overflow, setup and hold met at SS, TT and FF in both
+modes, and the clock targets met with margin. At SS every SRAM clock leads its registers by 14.8
+to 35.5 ps, within 20 ps of the planned 30. 672 spare cells (0.50% of the cell area) stand over
+the subchannels, the port bands and the south-west block for metal-only changes. The text views
+for integration are in `views/`, and the sign-off compares them with a fresh build.
 
 Known weaknesses, each also in the documents:
 
@@ -64,27 +69,46 @@ Known weaknesses, each also in the documents:
   bits is held by sign-off timing, and the bench checks only the cycle at which a count arrives.
 - SRAM timing and power rest on typical-only views and are estimates; the sign-off command
   counts each SRAM at its Liberty power plus 4 mW for the drop, where the requirements say 4 mW.
+- The SRAM clock leads are tree delay and shrink at the faster corners, to -8.5 to 28.0 ps at
+  FF; timing into and out of every SRAM is met there all the same.
+- The sign-off DRC deck runs on a fifth of the die's windows in each draw; four draws of 106 windows each (r019 and r020) found no violation, but the command does not say how far they overlap.
+- The kit has no LVS deck with devices; LVS traces the metal to every pin. The SRAMs have no
+  layout in the kit, so the GDS holds them as empty cells.
+- The Liberty views are about 4 MB each and are built, not committed.
 
 ## Building and testing
 
+The machine's tools must be on the path, with `FLOW_HOME` set to the flow scripts' folder, whose
+`platforms/asap7` holds the kit's views, and `PYTHON_EXE` to a Python that has the `klayout`
+module, for the GDS merge. Results go to `build/`, which may be a link to a cache
+folder. The thread count is `THREADS` (8); the layout repeats exactly only at the same count. The
+sizing parameter is `RANGE_DESCRIPTORS` (27).
+
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the sign-off command's bench, coverage and mutant checks, the flow at full size to GDS, the early constraint check on the stitched placement, the floorplan, final, shift, reset and equivalence checks, closing with a count |
-| `make place`, `make route`, `make final` | the layout up to each stage, each restarting from the stage whose inputs changed |
+| `make ci` | the test command: the sign-off command's bench, coverage and mutant checks, the flow at full size to GDS, the early constraint check on the stitched placement with its spare cells, the floorplan, final, shift, reset and equivalence checks, closing with a count |
 | `make sim`, `make sim_verilator` | the eleven bench runs in the simulator, or in Verilator as sign-off runs them |
+| `make place`, `make route`, `make final` | the layout up to each stage, each restarting from the stage whose inputs changed |
+| `make views`, `make gds` | the hand-off views of the final database in `build/flow/views`, and the GDS |
+| `make update_views` | copies the text views to `views/` for committing |
+| `make floorplan_picture` | the floorplan picture of the routed block (needs ImageMagick) |
+| `make signoff` | the layout from the committed files, the whole sign-off run and the project's own checks; with `SIGNOFF_FLAGS=--record` the run writes its figures to `runs/signoff.csv` |
+| `make release` | the same at the sign-off's release bars, which compare the figures with `runs/signoff.csv`; start it in an empty build folder |
 | `make model` | the two Murphi models (outside CI; needs `rumur` from Debian) |
-| `make signoff` | a clean rebuild of every result and the whole sign-off run |
-| `make final_check_case`, `clock_case`, `floorplan_check_case`, `scan_port_clock_case`, `shift_sim_case`, `reset_xcheck_case`, `equiv_case`, `bench_case` | each of the project's own checks run on a bad input, where it must fail |
+| `make final_check_case`, `hold_case`, `clock_case`, `floorplan_check_case`, `scan_port_clock_case`, `shift_sim_case`, `reset_xcheck_case`, `equiv_case`, `bench_case`, `share_cases` | each of the project's own checks run on a bad input, where it must fail |
 
-Results go to `build/`, which may be a link to a cache folder. The thread count is `THREADS`
-(8). The sizing parameter is `RANGE_DESCRIPTORS` (27).
+A first run from a fresh clone: `make sim` runs the bench (under a minute), `make final` lays
+out the block (about 13 minutes), and `signoff run signoff/potto_mfi.toml --only lock,design`
+checks the configuration and the sources in a minute. The whole sign-off takes about two hours
+on top of the layout.
 
 ## Tools
 
 The project needs the machine's `signoff` command, which is its sign-off, and four tools for
 synthesis, place and route, simulation and equivalence; `tools/README.rst` names them with their
 versions and the step that each runs. OpenROAD and KLayout draw the pictures and merge the GDS,
-Verilator runs the bench as sign-off does, and Rumur checks the protocol models.
+Verilator runs the bench as sign-off does, ImageMagick shrinks the pictures, and Rumur checks the
+protocol models.
 
 ## Documents
 
@@ -93,4 +117,5 @@ Verilator runs the bench as sign-off does, and Rumur checks the protocol models.
 - `doc/integration.rst`: notes for chip integration and the hand-off views
 - `doc/design_review.rst`: the review findings and what covers each
 - `doc/models.rst`: the protocol models
+- `views/`: the committed text views for integration
 - `runs/`: the run table and a record of each run that decided something
