@@ -240,3 +240,14 @@ that decided something are beside this table.
      - 
      - 
      - `r020 <r020_drc_draws.rst>`_
+   * - r021
+     - ddaa6c8
+     - release run (make release), SIGNOFF PASS at the release bars, release 1.0
+     - +19.1 (sign-off)
+     - 0
+     - +5.6 (sign-off, FF)
+     - 0
+     - 0
+     - 91,344
+     - 14,942
+     - `r021 <r021_release.rst>`_

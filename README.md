@@ -9,11 +9,13 @@ a timestamp. It is one flat block in ASAP7 at 1.5 GHz with 18 SRAMs and about 85
 
 ![floorplan of the routed block: sc0 logic cyan, sc1 logic orange, shared units magenta, port registers green and yellow, clock trunks red, pins by edge](runs/layout.png)
 
-The design is **signed off**: the committed flow builds the r018 database, and the whole
-sign-off run r019 on it, from an empty build folder, gave SIGNOFF PASS (30 checks passed, 4 not
-applicable; `runs/r019_signoff.rst`), with the project's own checks passing on the same build.
-Three further DRC draws on the same layout found no violation (r020). `signoff/pending` is
-empty.
+**Release 1.0** is commit ddaa6c8 (tag `v1.0`). The release run r021 built it with
+`make THREADS=8 release` in a fresh clone and gave SIGNOFF PASS at the release bars (31 checks
+passed, 3 not applicable, its figures within 2% of the record), with the project's own checks
+passing on the same build (`runs/r021_release.rst`). The table's sign-off figures come from the
+whole run r019, which recorded them on the same database, built from an empty folder. Three
+further DRC draws on the same layout found no violation (r020). `signoff/pending` is empty, and
+what is still open is listed under Status.
 
 The RTL is frozen at commit 5e0cf9d (freeze declared in this README at the commit that adds
 this line). The outline at freeze, 220.0 x 220.05 um at 62.1%, is derived in the specification
