@@ -9,6 +9,7 @@ EQUIV_SYNTH := $(FLOW_DIR)/synth/potto_mfi.v
 EQUIV_STAGES ?= $(FLOW_DIR)/synth/stages
 EQUIV_THREADS ?= 4
 EQUIV_WALL_S ?= 600
+EQUIV_RTL ?= $(RTL_FILES)
 EQUIV_CLOCKS := clk_core clk_phy pclk clk_ts
 EQUIV_SCAN_OUTPUT := scan_out
 
@@ -39,7 +40,7 @@ rm -rf $$run/in; \
 mkdir -p $$run/in; \
 $(GATESYN) ref --top potto_mfi -G RANGE_DESCRIPTORS=$(RANGE_DESCRIPTORS) $(addprefix --lib ,$(EQUIV_LIBERTY)) \
   --remove-port $(EQUIV_SCAN_OUTPUT) --threads $(EQUIV_THREADS) --findings $$run/in/ref.findings \
-  -o $$run/in/ref.v $(RTL_FILES) > $$run/ref.log 2>&1 || { echo "reference not written, see $$run/ref.log"; exit 1; }; \
+  -o $$run/in/ref.v $(EQUIV_RTL) > $$run/ref.log 2>&1 || { echo "reference not written, see $$run/ref.log"; exit 1; }; \
 perl -0777 -pe 's/^(module\s+potto_mfi\s*\()(.*?)(\);)/$$1 . join(",", grep { !m{^\s*$(EQUIV_SCAN_OUTPUT)\s*$$} } split(m{,}, $$2)) . $$3/se; \
   s/^(\s*)output(\s+\[[0-9:]+\]\s+$(EQUIV_SCAN_OUTPUT);)/$$1wire$$2/m' $(2) > $$run/in/net.v; \
 grep -qE '^\s*wire\s.*\b$(EQUIV_SCAN_OUTPUT);' $$run/in/net.v || { echo "$(EQUIV_SCAN_OUTPUT) not taken off $(2)"; exit 1; }; \
