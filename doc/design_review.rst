@@ -750,3 +750,103 @@ each has a run record.
      - A picture with the wires hidden, macros named, cells coloured by unit
        and subchannel, pins by edge and the clock trunks drawn.
      - ``make floorplan_picture``, README
+
+
+Review of the injection arm
+===========================
+
+The plan for the ``INJECT`` register of release 1.1 (interface, Arming, and
+specification, Injection arm ECO) was reviewed before it was built, against
+the requirements and those two documents only. The review worked the plan's
+cases through and timed its paths on the kit's libraries. It found ten faults,
+each fixed as below, and found sound the decode, the outcome of disarming and
+re-arming around reads in flight, merges, forwarding and the clears, the
+counters, each reset alone, the APB handshake and hold at FF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - The register bit ran 60 to 80 um to a gate on the output of
+       ``cmd_lookup``, inside the lookup path. At SS that leg cost 150 to
+       185 ps against 110.5 and 113.1 ps of slack.
+     - serious
+     - The bit gates the D input of ``cmd_lookup``, so it is sampled in
+       cycle 2 and has a whole cycle to cross. The first layout with the gate
+       on the output missed by 170 ps, as the review computed.
+     - run r023, final check, sign-off timing
+   * - A2
+     - A write that is not armed might still merge and log, if some user of a
+       write's lookup were not qualified by ``cmd_lookup``. Gating
+       ``cmd_valid`` instead would drop a read's queue entry.
+     - moderate
+     - The gated signal is ``cmd_lookup`` alone, which qualifies every user
+       of a lookup in reads and writes. ``cmd_valid`` is untouched.
+     - bench run ``inject`` (write with a stuck hit while disarmed, no
+       unmatched burst)
+   * - A3
+     - After scan shift the register holds shifted data, so the tester sees
+       both bits as unknown and the captured ``cmd_lookup`` becomes unknown.
+     - moderate
+     - No fix: the spare flops have no scan input, and the register stays off
+       the chains as the change asks. The loss is listed in the integration
+       notes.
+     - integration notes, Scan chains
+   * - A4
+     - A read of 0x008 relied on the 1.0 read data being 0 at that address,
+       which 1.0 never needed, since it refused the read.
+     - moderate
+     - The bridge's global read data decode all three low address bits, and
+       the 1.0 netlist is proved equal to that RTL. The ECO ORs the two bits
+       in after that.
+     - bench runs ``tables`` and ``inject`` (0x008 reads 0x3, 0x00C refused)
+   * - A5
+     - The four spare groups named near the bridge hold 24 two-input gates
+       and inverters, and the plan needed 27 there.
+     - moderate
+     - The ECO stage takes every spare by query, nearest to its place, from
+       any group. It took 42 cells from 11 groups.
+     - run r023 (cell table)
+   * - A6
+     - The ECO database fails the 1.0 spare check, and the plan had no test
+       patch, sign-off configuration or equivalence run.
+     - moderate
+     - The spare report counts the cells that the ECO lists as in use and
+       checks the rest. The bench patch, the ECO's own configuration with its
+       ``[frozen]`` table, and the equivalence of its netlist to the patched
+       RTL are part of the change.
+     - final check ``spare_cells`` on the ECO, sign-off of
+       ``potto_mfi_eco1``
+   * - A7
+     - A write to ``INJECT`` taken just before a core reset could land after
+       release if its strobe were not cleared by the reset.
+     - moderate
+     - The write strobe comes from ``local_ack``, which the core reset
+       clears, through one register stage, and the reset holds for at least
+       two edges, so the reset value wins.
+     - bench run ``inject`` (each reset with ``INJECT`` at 0)
+   * - A8
+     - A spare flop behind a functional clock gate would miss its reset value.
+     - moderate
+     - The ECO stage stops unless each flop that it uses reaches
+       ``clk_core`` through buffers and inverters alone.
+     - ECO stage, run r023
+   * - A9
+     - "Software that never writes ``INJECT`` sees 1.0" was false for reads
+       of 0x008, which 1.0 refuses.
+     - minor
+     - The interface says "never accesses" and that an access to 0x008 tells
+       the releases apart.
+     - bench run ``tables``
+   * - A10
+     - The overview, range descriptors and queue entries were not qualified by
+       arming.
+     - minor
+     - Each now refers to looked-up commands or lists the disarmed read.
+     - interface

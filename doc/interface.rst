@@ -10,7 +10,8 @@ data pass through unchanged. Read data pass through on their way to the host,
 and bits of a burst are flipped (transient faults) or forced (stuck faults)
 according to descriptors that software loads over APB3. A stuck fault that has
 been hit once is kept in a sticky overlay and forced on every later read of
-its burst until software clears it. Each injection writes a timestamped record
+its burst until software clears it. From release 1.1, software can also arm
+and disarm each subchannel as a whole. Each injection writes a timestamped record
 to an event log, which software drains over APB.
 
 
@@ -450,7 +451,7 @@ parameter with a range of 16 to 64; the register map leaves descriptors 27 to
 mask and a target. Descriptor i hits a burst address A when it is enabled and
 ((A XOR value) AND mask) = 0, so a mask bit of 1 compares that address bit and
 0 ignores it. All enabled descriptors are compared for every RD, RDA, WR and
-WRA that is not a protocol error. When several hit, the one with the lowest
+WRA that is looked up (see `Arming`_). When several hit, the one with the lowest
 index wins, and the others are not used. A winner with an invalid target
 contributes nothing.
 
@@ -557,6 +558,41 @@ The read that allocates a stuck target is itself forced. A stuck target that
 could not be stored (full set, full entry, or clear walk) is still applied to
 its own read. A write with a stuck hit updates the overlay and writes a record,
 but its data are never changed.
+
+Arming
+------
+
+From release 1.1, the ``INJECT`` register arms each subchannel for injection.
+Both bits are 1 after a core reset, so software that never accesses ``INJECT``
+sees the behaviour of release 1.0. Only an access to 0x008 tells the two
+apart, because release 1.0 refuses it. A command of an armed subchannel is looked up
+as described above, and the rules for looked-up commands in this document
+apply to it.
+
+A command of a subchannel that is not armed is not looked up. It is passed on
+and tracked as before, and a read still gets its queue entry, but the entry
+carries no targets, so the burst passes unchanged, as for a read to a closed
+bank. The command writes no record, so ``INJECTIONS`` does not count it and the
+log does not see it. No descriptor, cell way or overlay set is read for it, so
+it has no stuck hit to allocate, and ``REFUSED`` does not count it, during the
+clear walk too. Entries already in
+the overlay stay as they are. They are not forced while the subchannel is not
+armed, and they are forced again on every read that is looked up after the
+subchannel is armed again. APB access to the descriptors, the cell table, the
+overlay, the log and the counters, the clear walk and ``OVERLAY_CLEAR`` work
+as in an armed subchannel. Latencies and throughput do
+not depend on ``INJECT``.
+
+A command is armed or not according to the value of ``INJECT`` in cycle 2 of
+its lookup path (see `Minimum read latency`_), in which the command tracker
+decodes it. Everything that follows for that command, its targets, its record
+and its overlay merge, depends on that value only. A write to ``INJECT``
+changes both bits at one ``clk_core`` edge, so two commands of the two
+subchannels whose cycle 2 is the same core cycle always see the same value.
+Note that a command that starts in phase 1 reaches its cycle 2 one core cycle
+later than one that starts in phase 0 of the same cycle. The edge comes three ``clk_core``
+edges after the one at which the core side takes the access, and before the
+access completes on APB.
 
 
 Sticky overlay
@@ -686,8 +722,8 @@ Read data return in command order, and each burst is matched to its command by
 time. Each RD, RDA and MRR that has legal spacing and one target gets one queue
 entry, in command order. The entry holds the phase of the command's first
 cycle at the host input pins (its stamp), its C3:C2 and the targets to apply.
-MRR entries, and entries of reads to closed banks, carry no targets and pass
-their burst unchanged.
+MRR entries, and entries of reads to closed banks or of a subchannel that is
+not armed, carry no targets and pass their burst unchanged.
 
 ``READ_LATENCY`` (RL) is the number of phases from a read command's first
 cycle at the host input pins to the phase in which its first beat pair is at
@@ -952,6 +988,11 @@ Global and event log registers
      - 0x0000000B
      - [0] sc0 walk busy, [1] sc1 walk busy, [2] ``ts_valid``, [3] log
        empty, [4] log full.
+   * - 0x008
+     - ``INJECT``
+     - RW
+     - 0x00000003
+     - [0] sc0 armed, [1] sc1 armed (see `Arming`_). Refused in release 1.0.
    * - 0x020
      - ``LOG_COUNT``
      - RO
@@ -1193,7 +1234,8 @@ released in any order and at any time.
    * - ``rst_core_n``
      - Every ``clk_core`` and ``clk_phy`` flop resets. Banks close, the queue
        and log empty, counters clear, descriptor enables clear,
-       ``READ_LATENCY`` returns to 40. Host inputs are not passed on and DIMM
+       ``READ_LATENCY`` returns to 40, ``INJECT`` to 0x3. Host inputs are not
+       passed on and DIMM
        read data are dropped. DIMM outputs are idle (``cs_n`` all 1,
        ``wrdata_en`` 0), and host ``rddata_valid`` is 0.
      - APB accesses are refused. An access in progress when the reset is
@@ -1208,13 +1250,14 @@ released in any order and at any time.
      - The APB slave and its side of the handshake reset. The slave ignores
        ``apb_psel`` and drives ``apb_pready``, ``apb_pslverr`` and
        ``apb_prdata`` at 0.
-     - Traffic, injection, registers and the log are unchanged. An access in
-       progress takes full effect or none.
+     - Traffic, injection, registers (``INJECT`` too) and the log are
+       unchanged. An access in progress takes full effect or none.
      - The slave samples ``apb_psel`` from the third ``pclk`` edge after the
        pin rises. The first access may wait until an abandoned one has
        finished in the core.
    * - ``rst_ts_n``
-     - The counter is 0 and ``ts_sync`` is ignored.
+     - The counter is 0 and ``ts_sync`` is ignored. Registers, ``INJECT``
+       among them, are unchanged.
      - ``ts_valid`` falls within three ``clk_ts`` cycles, and records then
        have their timestamp valid bit at 0.
      - The counter runs from the third ``clk_ts`` edge after the pin rises,
@@ -1271,6 +1314,27 @@ Within it the order is free unless the table says otherwise.
      - Word write and a lookup
      - The lookup sees each word whole, old or new. A descriptor is
        consistent only if its enable is written last.
+   * - ``INJECT``
+     - Write and commands of both subchannels
+     - Every command, on either subchannel, whose cycle 2 of the lookup path
+       comes before the ``clk_core`` edge that stores the write sees the old
+       value, and every later one the new value. That edge falls between the
+       ``pclk`` edge that first samples ``apb_psel`` for the access and the
+       ``pclk`` edge that completes it.
+   * - ``INJECT``
+     - Write and reads in flight
+     - A read looked up while armed has its targets applied and its record
+       written, even when its burst returns after the write has cleared the
+       bit. A read that was not looked up passes unchanged, even when its burst
+       returns after the bit is set again.
+   * - ``INJECT`` and overlay
+     - Write that clears a bit and a stuck hit in flight
+     - A command looked up while armed completes its merge and write-back, and
+       later reads that are looked up after re-arming are forced with the
+       result. A command that was not looked up merges nothing.
+   * - ``INJECT``
+     - Write and ``OVERLAY_CLEAR`` or the clear walk
+     - No interaction. Clears work whatever ``INJECT`` holds.
    * - ``READ_LATENCY``
      - Write and reads in flight
      - Entries in the queue are matched against the new value.

@@ -1213,3 +1213,103 @@ self-checking top-level testbench is written from the interface, independently
 of the RTL, in at most twelve runs. One of them is a sustained workload on both
 subchannels that measures throughput and latencies and gives the activity for
 power.
+
+
+
+Injection arm ECO
+=================
+
+Release 1.1 adds the ``INJECT`` register (see Arming in the Potto-MFI
+interface) to release 1.0 as a metal-only change on the routed database of
+1.0. The RTL and scripts of 1.0 are kept, so that the flow still rebuilds the
+1.0 database. The RTL change is a patch applied to a copy, and the ECO is a
+stage that reads the 1.0 database, rewires spare cells and reroutes the nets
+that it touched.
+
+Logic
+-----
+
+The register is two bits in the APB bridge, in the ``clk_core`` domain, with
+its decode at offset 0x008 beside ``ID`` and ``STATUS``. Each bit enters the
+D input of its subchannel's ``cmd_lookup`` register, so that a command is
+armed by the value in cycle 2 of the lookup path. Gating the lookup and
+nothing after it makes a command of a subchannel that is not armed behave as
+a read to a closed bank already does in 1.0. Every user of a lookup, reads and
+writes alike, is qualified by ``cmd_lookup``: the range match, the cell-table
+and overlay reads, the merge and write-back, the record and the refusal count.
+So such a command gets no targets in its queue entry, no record and no merge.
+``cmd_valid`` is not gated, so the queue entry, the pass-through, the tables
+and APB access do not see the bit.
+
+The access is answered a cycle after the decode, together with the local
+acknowledge. The address decode is registered as ``inject_select`` in the
+cycle after the decode, and a write is registered as ``inject_write`` before
+it lands, so that the 14-bit decode and the spread of the spare groups each
+get a whole cycle. The answer takes over two inputs of the bridge, the read
+data and the error bit of the acknowledge register (``ack_rdata[1:0]``,
+``ack_err``), so that an ``INJECT`` access is never refused and returns the
+two bits. Every term comes from register outputs (the address, write and data
+registers, ``local_ack``, ``cmd_lookup``'s own D input and the reset
+synchronizer), never from synthesized internal nets, whose function is not
+named. The spare flops have no reset pin, so the reset value enters through
+D from the reset tree, as for every other synchronous reset of the core.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Function
+     - Cells
+     - Built from
+   * - Decode of 0x008 (14 address bits)
+     - 15
+     - NAND2, NOR2, INV
+   * - ``inject_select``, ``inject_write``
+     - 2 + 3
+     - DFFHQNx1, NOR2, INV
+   * - Two register bits with reset to 1
+     - 2 + 7
+     - DFFHQNx1, AOI22 as a select, NOR2, INV
+   * - Answer: read data bits 0 and 1, no refusal
+     - 7
+     - NAND2, OAI22 as an OR, NOR2, INV
+   * - Lookup gate of each subchannel
+     - 2 x 3
+     - BUFx2 to carry the bit, INV, NOR2 into the D input
+   * - Total
+     - 42
+     - of 672 spare cells
+
+The ECO script takes each spare by query, nearest to where the gate belongs:
+a gate that takes over a data input stands beside that register, with the
+inverter of the old input beside the gate, so that the old path gains only
+their delay. The register bits stand beside the bridge's acknowledge, and
+their own select and reset beside them. Every other gate stands at the centre
+of the cells that drive it. The answer path has the least slack and takes its
+spares first. Run e001 lists the cells that were taken and where.
+
+Timing
+------
+
+In release 1.0 (the rebuild of 0cccadd), the D inputs of the two
+``cmd_lookup`` registers have 147.5 ps (sc0) and 129.5 ps (sc1) of slack at
+SS, and the bridge's answer registers 241.6 ps (read data) and 99.5 ps (error
+bit). The lookup gate adds an inverter and a NOR2 to the first, and the
+answer adds the same to the second. The register bit reaches the lookup gates
+over about 110 um from a BUFx2, and the whole cycle from its own flop covers
+that. A first placement of the lookup gate on the output of ``cmd_lookup``,
+with 110.5 and 113.1 ps of slack there, missed setup by 170 ps, because the
+register bit then had to cross the die within the lookup path. Every new path
+starts and ends at ``clk_core`` flops on leaves of the free-running tree, and
+no path crosses a clock domain.
+
+Test
+----
+
+The four new flops are not on a scan chain, and cannot be, since the spare
+flops have no scan input. In scan shift the bridge's registers shift arbitrary
+data, so ``INJECT`` may load a shifted value, and the tester sees both bits as
+unknown. The lookup gates then make the captured ``cmd_lookup`` unknown, so
+the logic that feeds ``cmd_lookup`` loses its observation at that register.
+The decode and the register bits are tested only by functional patterns. The
+integration notes list what this leaves untested.

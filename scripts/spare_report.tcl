@@ -8,6 +8,16 @@ proc report_spares {channel} {
   set total_area 0.0
   set cell_area 0.0
   set problems {}
+
+  # spares that an ECO has put to use, from its table of cells, are counted and not checked
+  set in_use {}
+  if {[info exists ::env(SPARES_IN_USE)]} {
+    set table [open $::env(SPARES_IN_USE)]
+    foreach line [lrange [split [string trim [read $table]] "\n"] 1 end] {
+      lappend in_use [lindex [split $line "\t"] 1]
+    }
+    close $table
+  }
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![$master isBlock] && [$master getType] ni {CORE_WELLTAP CORE_SPACER}} {
@@ -32,6 +42,9 @@ proc report_spares {channel} {
       lassign [$inst getLocation] x y
       lappend xs [expr {double($x) / $dbu}]
       lappend ys [expr {double($y) / $dbu}]
+      if {[$inst getName] in $in_use} {
+        continue
+      }
       foreach iterm [$inst getITerms] {
         if {[$iterm getSigType] in {POWER GROUND}} {
           continue
@@ -69,6 +82,9 @@ proc report_spares {channel} {
     }
   }
   puts $channel [format "spare_cells %d planned %d" $found $planned]
+  if {[llength $in_use]} {
+    puts $channel [format "spare_in_use %d" [llength $in_use]]
+  }
   puts $channel [format "spare_area_um2 %.2f" $total_area]
   puts $channel [format "spare_area_pct %.2f" [expr {100.0 * $total_area / $cell_area}]]
   if {[llength $problems] > 8} {
