@@ -327,6 +327,17 @@ foreach {name master output inputs} $patch {
 }
 close $channel
 
+# The spare flops keep their names in the layout; the equivalence job gives each the name of the
+# register that it holds, so that the checker can pair them.
+set channel [open $flow_dir/route/register_names.tsv w]
+foreach {gate register} {
+  inject_n0 {u_bridge.inject[0]$_DFFE_PP_} inject_n1 {u_bridge.inject[1]$_DFFE_PP_}
+  inject_select_n {u_bridge.inject_select$_DFF_P_} inject_write_n {u_bridge.inject_write$_DFF_P_}
+} {
+  puts $channel "[[dict get $taken $gate] getName]\t$register"
+}
+close $channel
+
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]

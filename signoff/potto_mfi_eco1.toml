@@ -119,6 +119,29 @@ scheme = "qualified"
 from = ["u_bridge.ack_err", "u_bridge.ack_rdata"]
 reason = "held stable while the acknowledge is high; the slave samples them only after its synchronized acknowledge rises"
 
+
+# text views of release 1.1, as make eco1_views writes them
+
+[[rebuilt]]
+committed = "views/eco1/potto_mfi.lef"
+built = "build/eco1/views/potto_mfi.lef"
+
+[[rebuilt]]
+committed = "views/eco1/potto_mfi_func.sdc"
+built = "build/eco1/views/potto_mfi_func.sdc"
+
+[[rebuilt]]
+committed = "views/eco1/potto_mfi_shift.sdc"
+built = "build/eco1/views/potto_mfi_shift.sdc"
+
+[[rebuilt]]
+committed = "views/eco1/potto_mfi_pins.tsv"
+built = "build/eco1/views/potto_mfi_pins.tsv"
+
+[[rebuilt]]
+committed = "views/eco1/potto_mfi_hold.rpt"
+built = "build/eco1/views/potto_mfi_hold.rpt"
+
 # a metal-only change on the routed 1.0 database
 [frozen]
 start = "build/flow/final/potto_mfi.def"
