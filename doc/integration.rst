@@ -333,6 +333,22 @@ setup and hold with the falling edge up to about 150 ps early or late (a duty
 cycle of about 28% to 72%), and the PLL's duty cycle should stay well inside
 that.
 
+In the committed SDC of each mode, every clocked port is timed against the
+clock pin of one register inside the block for each clock, named with
+``-reference_pin`` (in func of release 1.0, for example, the APB ports against
+``u_apb.req_wdata[27]$_DFFE_PP_/CLK``). A delay given that way counts from the
+clock's arrival at that pin rather than from the edge at the clock port. The
+sign-off counts every port budget from the mean arrival of the port's clock at
+the registers that it clocks, the same mean latency by which the chip's tree
+should deliver ``clk_core`` and ``clk_phy`` early (see Clocks). Once the tree
+is built, the constraints ask the sign-off command for the register whose
+arrival lies nearest that mean at every corner, and the written SDC keeps its
+pin by name. That name comes from synthesis and the choice from the built
+tree, so the reference pins follow each release's layout, and the SDC of
+another release can name a register that is missing or sits elsewhere on the
+tree. Integration must therefore take the SDC of the release that it
+integrates.
+
 
 Read latency
 ============
@@ -414,6 +430,28 @@ outside the block in each direction, so the tester may change ``scan_in`` up
 to 2 ns after a rising edge and strobe ``scan_out`` up to 2 ns before the
 next. In functional mode ``scan_en`` must be 0, and ``scan_out`` carries chain
 data that has no functional meaning.
+
+Release 1.1 adds four flops to the bridge, built from spare flops, which have
+no scan input: the two ``INJECT`` bits, ``inject_select`` and
+``inject_write``. They are on no chain, so the chains, their lengths and
+their order are those of release 1.0. The tester cannot load or read these
+flops. In shift the bridge's address, data and write registers shift
+arbitrary values, so ``INJECT`` can load a shifted value and must be taken as
+unknown in every capture. This leaves untested, by scan:
+
+- the 42 cells of the change (the decode of 0x008, the register bits, their
+  select and reset, and the answer gates), which only functional patterns
+  over APB reach;
+- the D input of each subchannel's ``cmd_lookup`` register, which the unknown
+  bit makes unknown in capture, so the faults in the logic that feeds only
+  that input are no longer observed there;
+- the read data bits 0 and 1 and the error bit of the bridge's acknowledge
+  register in an access to 0x008.
+
+A functional test after reset, with ``INJECT`` at its reset value, covers the
+lookup gate's pass path. Writing 0x0, 0x1, 0x2 and 0x3 to ``INJECT``, reading
+each back and running one read with a range hit on each subchannel covers the
+register and the gates.
 
 
 Spare cells

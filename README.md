@@ -9,13 +9,17 @@ a timestamp. It is one flat block in ASAP7 at 1.5 GHz with 18 SRAMs and about 85
 
 ![floorplan of the routed block: sc0 logic cyan, sc1 logic orange, shared units magenta, port registers green and yellow, clock trunks red, pins by edge](runs/layout.png)
 
-**Release 1.0** is commit ddaa6c8 (tag `v1.0`). The release run r021 built it with
-`make THREADS=8 release` in a fresh clone and gave SIGNOFF PASS at the release bars (31 checks
-passed, 3 not applicable, its figures within 2% of the record), with the project's own checks
-passing on the same build (`runs/r021_release.rst`). The table's sign-off figures come from the
-whole run r019, which recorded them on the same database, built from an empty folder. Three
-further DRC draws on the same layout found no violation (r020). `signoff/pending` is empty, and
-what is still open is listed under Status.
+| release | commit | run record |
+|---|---|---|
+| 1.0 | ddaa6c8 | r019 (whole sign-off with the record), r021 (release run) |
+
+Each release is the commit of main given in this table, and where tags carry it is also tagged
+(`v1.0`). The release run r021 built release 1.0 with `make THREADS=8 release` in a fresh clone
+and gave SIGNOFF PASS at the release bars (31 checks passed, 3 not applicable, its figures within
+2% of the record), with the project's own checks passing on the same build. The sign-off figures
+under Targets and results come from the whole run r019, which recorded them on the same database,
+built from an empty folder. Three further DRC draws on the same layout found no violation (r020).
+`signoff/pending` is empty, and what is still open is listed under Status.
 
 The RTL is frozen at commit 5e0cf9d (freeze declared in this README at the commit that adds
 this line). The outline at freeze, 220.0 x 220.05 um at 62.1%, is derived in the specification
@@ -77,6 +81,13 @@ Known weaknesses, each also in the documents:
 - The kit has no LVS deck with devices; LVS traces the metal to every pin. The SRAMs have no
   layout in the kit, so the GDS holds them as empty cells.
 - The Liberty views are about 4 MB each and are built, not committed.
+- The placer keeps the two subchannels apart but not in their planned regions (specification,
+  Floorplan, Outline and regions). sc1's range match stands in the south-west block beside the
+  clock pins and the clock root, far from the rest of sc1, and sc0's logic lies in the north of
+  the core while its SRAM columns stand in the west. In the rebuild of release 1.0 at 0cccadd,
+  the centre of sc1's range-match registers lies 154 um from the centre of its other registers
+  outside the port bands. Timing is met with this arrangement. Moving the logic into its regions
+  needs a new placement and is not for a metal-only change, which keeps every placement.
 
 ## Building and testing
 
