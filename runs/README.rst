@@ -251,3 +251,25 @@ that decided something are beside this table.
      - 91,344
      - 14,942
      - `r021 <r021_release.rst>`_
+   * - r022
+     - 0cccadd, 4c89a0e
+     - CI with the function checks beside the flow
+     - see r021
+     - 0
+     - see r021
+     - 0
+     - 0
+     - 91,344
+     - 14,942
+     - `r022 <r022_ci_parallel.rst>`_
+   * - r023
+     - 0cccadd, caee82b
+     - rebuild of release 1.0, then the ECO of release 1.1 on it, routed
+     - +6.2
+     - 0
+     - +5.8 (FF)
+     - 0
+     - 0
+     - 91,344
+     - 14,942
+     - `r023 <r023_eco_inject.rst>`_

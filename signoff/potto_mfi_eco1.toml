@@ -120,6 +120,11 @@ from = ["u_bridge.ack_err", "u_bridge.ack_rdata"]
 reason = "held stable while the acknowledge is high; the slave samples them only after its synchronized acknowledge rises"
 
 
+[[fault]]
+patch = "tests/cases/eco1_inject_reset.patch"
+build = "make eco1_source"
+fails = "bench"
+
 # text views of release 1.1, as make eco1_views writes them
 
 [[rebuilt]]
