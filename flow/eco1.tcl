@@ -150,17 +150,20 @@ set patch {
   read_data1 OAI22x1 Y {A1 read_data_n1 B1 read_n B2 inject_n1}
   read_data_n0 INVx2 Y {A read_data0_old}
   read_data_n1 INVx2 Y {A read_data1_old}
-  lookup0 NOR2x1 Y {A lookup_n0 B inject_far_n0}
-  lookup1 NOR2x1 Y {A lookup_n1 B inject_far_n1}
+  lookup0 NOR2x1 Y {A lookup_n0 B inject_mid_n0}
+  lookup1 NOR2x1 Y {A lookup_n1 B inject_mid_n1}
   lookup_n0 INVx2 Y {A lookup0_old}
   lookup_n1 INVx2 Y {A lookup1_old}
   inject_far_n0 BUFx2 Y {A inject_n0}
   inject_far_n1 BUFx2 Y {A inject_n1}
+  inject_mid_n0 BUFx2 Y {A inject_far_n0}
+  inject_mid_n1 BUFx2 Y {A inject_far_n1}
   access_n INVx2 Y {A access}
   write_next NOR2x1 Y {A access_n B write_n}
   write_enable INVx2 Y {A inject_write_n}
-  hold0 AOI22x1 Y {A1 write_enable A2 data_n0 B1 inject_write_n B2 inject_n0}
-  hold1 AOI22x1 Y {A1 write_enable A2 data_n1 B1 inject_write_n B2 inject_n1}
+  write_hold_n BUFx2 Y {A inject_write_n}
+  hold0 AOI22x1 Y {A1 write_enable A2 data_n0 B1 write_hold_n B2 inject_n0}
+  hold1 AOI22x1 Y {A1 write_enable A2 data_n1 B1 write_hold_n B2 inject_n1}
   reset_n0 NOR2x1 Y {A hold0 B reset}
   reset_n1 NOR2x1 Y {A hold1 B reset}
   inject_next0 INVx2 Y {A reset_n0}
@@ -194,14 +197,16 @@ foreach flop {inject_select_n inject_write_n inject_n0 inject_n1} {
   dict set beside $flop $acknowledge
 }
 
-# Each register's own select and reset, and the buffer that carries a register bit to its
-# subchannel, stand beside the register, away from the pull of far inputs.
-set follows [dict create write_enable inject_write_n refuse_n refuse read_data_n0 read_data0 \
-  read_data_n1 read_data1 lookup_n0 lookup0 lookup_n1 lookup1]
+# Each register's own select and reset stand beside the register, away from the pull of far
+# inputs. A flop's x1 output broke the slew limit over 80 um, so buffers beside the flops drive
+# the long wires, and a second one halfway carries each bit to its subchannel.
+set follows [dict create refuse_n refuse read_data_n0 read_data0 read_data_n1 read_data1 \
+  lookup_n0 lookup0 lookup_n1 lookup1 write_enable inject_write_n write_hold_n inject_write_n]
 foreach bit {0 1} {
   foreach gate [list hold$bit reset_n$bit inject_next$bit inject_far_n$bit] {
     dict set follows $gate inject_n$bit
   }
+  dict set follows inject_mid_n$bit [list inject_far_n$bit lookup$bit]
 }
 
 # the spare that each gate takes, nearest to its place: beside a register as above, or else at
@@ -220,11 +225,12 @@ while {[llength $pending]} {
     if {[dict exists $beside $name]} {
       lappend points [dict get $beside $name]
     } elseif {[dict exists $follows $name]} {
-      set leader [dict get $follows $name]
-      if {[dict get $spot $leader] eq {}} {
-        set ready 0
-      } else {
-        lappend points [dict get $spot $leader]
+      foreach leader [dict get $follows $name] {
+        if {[dict get $spot $leader] eq {}} {
+          set ready 0
+        } else {
+          lappend points [dict get $spot $leader]
+        }
       }
     } else {
       foreach {pin source} $inputs {

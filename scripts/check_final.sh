@@ -56,6 +56,21 @@ for mode in func shift; do
   done
 done
 
+# slew, capacitance and fanout limits at every corner of both modes
+for mode in func shift; do
+  for corner in ss tt ff; do
+    report=$flow/final/reports/${mode}_$corner/electrical.rpt
+    key=electrical_${mode}_$corner
+    if [ ! -f "$report" ]; then
+      judge "$key" no "no report at $report"
+      continue
+    fi
+    count=$(grep -c 'VIOLATED' "$report")
+    worst=$(grep -m 1 'VIOLATED' "$report" | awk '{ print $1, $3 " over " $2 }')
+    judge "$key" "$([ "$count" -eq 0 ] && echo yes || echo no)" "$count pins over a slew, capacitance or fanout limit${worst:+, first $worst}"
+  done
+done
+
 # hold cells against each budget row and the share of the cell area
 holds=$flow/final/reports/func_ff/hold_cells.rpt
 if [ ! -f "$holds" ]; then

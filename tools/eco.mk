@@ -106,3 +106,22 @@ $(ECO_DIR)/views/done: $(ECO_FINAL)/potto_mfi.odb $(ECO_FINAL)/potto_mfi.gds $(E
 update_eco1_views: $(ECO_DIR)/views/done
 	@mkdir -p views/eco1
 	cp $(addprefix $(ECO_DIR)/views/,$(COMMITTED_VIEWS)) views/eco1/
+
+# The ECO's equivalence must fail when sc0's lookup gate takes sc1's bit. The checker finds no
+# register relation for it within its budget rather than a trace, and a pass needs a proof, so
+# either verdict fails the job.
+.PHONY: eco1_equiv_case
+eco1_equiv_case: $(ECO_FINAL)/potto_mfi.odb $(ECO_NETLIST)
+	@mkdir -p $(ECO_DIR)/equiv_case
+	gate=$$(awk -F'\t' '$$1 == "lookup0" { print $$2 }' $(ECO_DIR)/route/eco_cells.tsv); \
+	perl -pe "\$$in = 1 if /^\s*\w+\s+$$gate\s+\(/; s/\beco1_inject_far_n0\b/eco1_inject_far_n1/ if \$$in; \$$in = 0 if /;\s*\$$/" \
+	  $(ECO_FINAL)/potto_mfi.v > $(ECO_DIR)/equiv_case/wrong_bit.v
+	@test $$(diff $(ECO_FINAL)/potto_mfi.v $(ECO_DIR)/equiv_case/wrong_bit.v | grep -c '^>') -eq 1 \
+	  || { echo "ECO equivalence case: the gate's input was not changed once"; exit 1; }
+	@if $(MAKE) --no-print-directory equiv EQUIV_RTL="$(ECO_RTL_FILES)" EQUIV_NETLIST=$(ECO_DIR)/equiv_case/wrong_bit.v \
+	    EQUIV_STAGES=$(ECO_DIR)/synth/stages EQUIV_DIR=$(ECO_DIR)/equiv_case \
+	    EQUIV_NAMES=$(ECO_DIR)/route/register_names.tsv > $(ECO_DIR)/equiv_case/make.log 2>&1; then \
+	  echo "ECO equivalence: passed sc0's gate on sc1's bit"; exit 1; \
+	elif ! grep -qE 'Verdict: (NOT-EQUIVALENT|INCONCLUSIVE)' $(ECO_DIR)/equiv_case/run/eqcheck.out; then \
+	  echo "ECO equivalence: did not run, see $(ECO_DIR)/equiv_case/run/eqcheck.out"; exit 1; \
+	else echo "ECO equivalence: failed on sc0's gate on sc1's bit as it must ($$(grep -o 'Verdict: [A-Z-]*' $(ECO_DIR)/equiv_case/run/eqcheck.out))"; fi
