@@ -811,7 +811,7 @@ counters, each reset alone, the APB handshake and hold at FF.
        and inverters, and the plan needed 27 there.
      - moderate
      - The ECO stage takes every spare by query, nearest to its place, from
-       any group. It took 42 cells from 11 groups.
+       any group. It took 45 cells from 12 groups.
      - run r023 (cell table)
    * - A6
      - The ECO database fails the 1.0 spare check, and the plan had no test

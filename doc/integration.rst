@@ -439,7 +439,7 @@ flops. In shift the bridge's address, data and write registers shift
 arbitrary values, so ``INJECT`` can load a shifted value and must be taken as
 unknown in every capture. This leaves untested, by scan:
 
-- the 42 cells of the change (the decode of 0x008, the register bits, their
+- the 45 cells of the change (the decode of 0x008, the register bits, their
   select and reset, and the answer gates), which only functional patterns
   over APB reach;
 - the D input of each subchannel's ``cmd_lookup`` register, which the unknown

@@ -1268,25 +1268,27 @@ D from the reset tree, as for every other synchronous reset of the core.
      - 2 + 3
      - DFFHQNx1, NOR2, INV
    * - Two register bits with reset to 1
-     - 2 + 7
-     - DFFHQNx1, AOI22 as a select, NOR2, INV
+     - 2 + 8
+     - DFFHQNx1, AOI22 as a select, NOR2, INV, BUFx2 for the strobe
    * - Answer: read data bits 0 and 1, no refusal
      - 7
      - NAND2, OAI22 as an OR, NOR2, INV
    * - Lookup gate of each subchannel
-     - 2 x 3
-     - BUFx2 to carry the bit, INV, NOR2 into the D input
+     - 2 x 4
+     - two BUFx2 to carry the bit, INV, NOR2 into the D input
    * - Total
-     - 42
+     - 45
      - of 672 spare cells
 
 The ECO script takes each spare by query, nearest to where the gate belongs:
 a gate that takes over a data input stands beside that register, with the
 inverter of the old input beside the gate, so that the old path gains only
 their delay. The register bits stand beside the bridge's acknowledge, and
-their own select and reset beside them. Every other gate stands at the centre
-of the cells that drive it. The answer path has the least slack and takes its
-spares first. Run e001 lists the cells that were taken and where.
+their own select and reset beside them. A spare flop drives only x1, so a
+BUFx2 beside each flop drives its long wires, and a second one halfway along
+carries each bit to its subchannel. Every other gate stands at the centre of
+the cells that drive it. The answer path has the least slack and takes its
+spares first. Run r023 lists the cells that were taken and where.
 
 Timing
 ------
@@ -1296,8 +1298,10 @@ In release 1.0 (the rebuild of 0cccadd), the D inputs of the two
 SS, and the bridge's answer registers 241.6 ps (read data) and 99.5 ps (error
 bit). The lookup gate adds an inverter and a NOR2 to the first, and the
 answer adds the same to the second. The register bit reaches the lookup gates
-over about 110 um from a BUFx2, and the whole cycle from its own flop covers
-that. A first placement of the lookup gate on the output of ``cmd_lookup``,
+over about 110 um through two BUFx2, and the whole cycle from its own flop
+covers that. The decode's load on the address registers slows the bridge's
+own paths, and the worst path at SS after the ECO, from an address register
+to a subchannel's register read data, has 6.4 ps of slack. A first placement of the lookup gate on the output of ``cmd_lookup``,
 with 110.5 and 113.1 ps of slack there, missed setup by 170 ps, because the
 register bit then had to cross the die within the lookup path. Every new path
 starts and ends at ``clk_core`` flops on leaves of the free-running tree, and

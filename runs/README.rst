@@ -263,9 +263,9 @@ that decided something are beside this table.
      - 14,942
      - `r022 <r022_ci_parallel.rst>`_
    * - r023
-     - 0cccadd, caee82b
+     - 0cccadd, 50d5b32
      - rebuild of release 1.0, then the ECO of release 1.1 on it, routed
-     - +6.2
+     - +6.4
      - 0
      - +5.8 (FF)
      - 0
