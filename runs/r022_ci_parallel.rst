@@ -52,3 +52,26 @@ step times above.
 
 Not checked: a run on 15 free cores, and a run on the CI machine itself, whose landings took
 more than twice as long as these runs for the same steps.
+
+With the ECO of release 1.1. ``.ci/run`` in a fresh clone at 4c89a0e, from an empty build folder
+with an empty ``HOME``, on all 15 cores while a whole sign-off run with ``-j 4`` shared the
+machine. The function checks of the ECO's configuration (its lock, design, bench, coverage and
+mutants on the patched RTL) follow those of 1.0 in the background job, and the ECO stage, its
+final, shift and reset checks and its equivalence follow the 1.0 flow:
+
+=============== ======= =============== =======
+step            s       step            s
+=============== ======= =============== =======
+flow            46      function        367
+stitch          4       eco1_source     1
+early           245     eco1_function   397
+floorplan       18      shift           20
+route           439     reset_x         0
+final           0       eco1            143
+equiv           20      eco1_checks     11
+                        eco1_equiv      25
+wall time       971     verdict         15 passed, 0 failed
+=============== ======= =============== =======
+
+The two function runs (764 s together) ended before the flow steps did, so the flow set the wall
+time. Not measured: the same run on an idle machine.
