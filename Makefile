@@ -34,17 +34,18 @@ final_check_case:
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, and make release runs the
 # whole sign-off at the release bars, which compare the figures with that record
 SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= 4
 .PHONY: signoff release
 release:
-	$(MAKE) THREADS=$(THREADS) SIGNOFF_FLAGS=--release signoff
+	$(MAKE) THREADS=$(THREADS) SIGNOFF_JOBS=$(SIGNOFF_JOBS) SIGNOFF_FLAGS=--release signoff
 
 signoff:
 	@status=0; \
 	$(MAKE) THREADS=$(THREADS) final gds views || status=1; \
-	signoff run signoff/potto_mfi.toml -j 4 $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/potto_mfi.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) THREADS=$(THREADS) floorplan_check shift_sim reset_xcheck final_check || status=1; \
 	$(MAKE) THREADS=$(THREADS) EQUIV_NETLIST=$(BUILD)/flow/final/potto_mfi.v equiv || status=1; \
 	$(MAKE) THREADS=$(THREADS) eco1_source eco1_synth eco1_final eco1_views || status=1; \
-	signoff run signoff/potto_mfi_eco1.toml -j 4 $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/potto_mfi_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) THREADS=$(THREADS) eco1_checks eco1_equiv || status=1; \
 	exit $$status

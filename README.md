@@ -5,7 +5,8 @@ memory controller and one RDIMM, passes commands and write data through unchange
 cycles, and corrupts read data on its way back to the host in exactly five, according to fault
 descriptors that software loads over APB3: masked range descriptors, a four-way hashed cell table
 and a sticky overlay that forces stuck faults on every later read. Every injection is logged with
-a timestamp. It is one flat block in ASAP7 at 1.5 GHz with 18 SRAMs and about 85,000 cells.
+a timestamp, and from release 1.1 software arms each subchannel with one register, `INJECT`. It
+is one flat block in ASAP7 at 1.5 GHz with 18 SRAMs and about 85,000 cells.
 
 ![floorplan of the routed block: sc0 logic cyan, sc1 logic orange, shared units magenta, port registers green and yellow, clock trunks red, pins by edge](runs/layout.png)
 
@@ -88,6 +89,18 @@ Known weaknesses, each also in the documents:
   the centre of sc1's range-match registers lies 154 um from the centre of its other registers
   outside the port bands. Timing is met with this arrangement. Moving the logic into its regions
   needs a new placement and is not for a metal-only change, which keeps every placement.
+- The four flops of release 1.1 are spare flops with no scan input and are on no chain, so the
+  tester takes `INJECT` as unknown and loses the capture at each `cmd_lookup` register's D input
+  (integration notes, Scan).
+- eqcheck proves the ECO's netlist only once its copy gives the spare flops the RTL's register
+  names, and on a netlist with a wrong gate it ends without an answer rather than with a trace
+  (r023).
+- The bench does not test an `INJECT` write that meets the clear walk or is cut short by
+  `rst_apb_n`, and tests a stuck hit against a disarm only on a quiet bus. Its check that one
+  edge switches both subchannels catches a split only when a pair of reads falls on the
+  switching cycle.
+- The ECO stage's check that each spare flop it uses is clocked without a clock gate has not
+  been seen to fail, since no spare flop stands behind a gate.
 
 ## Building and testing
 
@@ -99,21 +112,26 @@ sizing parameter is `RANGE_DESCRIPTORS` (27).
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the sign-off command's bench, coverage and mutant checks, the flow at full size to GDS, the early constraint check on the stitched placement with its spare cells, the floorplan, final, shift, reset and equivalence checks, closing with a count |
-| `make sim`, `make sim_verilator` | the eleven bench runs in the simulator, or in Verilator as sign-off runs them |
+| `make ci` | the test command: the sign-off command's bench, coverage and mutant checks of both configurations beside the flow at full size to GDS, the early constraint check on the stitched placement with its spare cells, the floorplan, final, shift, reset and equivalence checks, then the ECO of 1.1 with its final, shift, reset and equivalence checks, closing with a count and the wall time |
+| `make sim`, `make sim_verilator` | the eleven bench runs of release 1.0 in the simulator, or in Verilator as sign-off runs them |
+| `make eco1_sim` | the twelve bench runs of release 1.1 (with `inject`) on the patched RTL |
+| `make eco1_final`, `make eco1_views` | the ECO of release 1.1 on the 1.0 database in `build/eco1`, with its reports, clock checks and GDS, and its hand-off views |
+| `make eco1_checks`, `make eco1_equiv` | the final, shift and reset checks of the ECO, and its netlist proved equal to the patched RTL |
+| `make update_eco1_views` | copies the ECO's text views to `views/eco1/` for committing |
 | `make place`, `make route`, `make final` | the layout up to each stage, each restarting from the stage whose inputs changed |
 | `make views`, `make gds` | the hand-off views of the final database in `build/flow/views`, and the GDS |
 | `make update_views` | copies the text views to `views/` for committing |
 | `make floorplan_picture` | the floorplan picture of the routed block (needs ImageMagick) |
-| `make signoff` | the layout from the committed files, the whole sign-off run and the project's own checks; with `SIGNOFF_FLAGS=--record` the run writes its figures to `runs/signoff.csv` |
-| `make release` | the same at the sign-off's release bars, which compare the figures with `runs/signoff.csv`; start it in an empty build folder |
+| `make signoff` | the 1.0 layout and the ECO of 1.1 on it from the committed files, the whole sign-off run of each configuration and the project's own checks on both; with `SIGNOFF_FLAGS=--record` each run writes its figures to `runs/signoff.csv` |
+| `make release` | the same at the sign-off's release bars, which compare the figures with `runs/signoff.csv`; start it in an empty build folder; `SIGNOFF_JOBS` (4) sets the sign-off command's parallel jobs |
 | `make model` | the two Murphi models (outside CI; needs `rumur` from Debian) |
-| `make final_check_case`, `hold_case`, `clock_case`, `floorplan_check_case`, `scan_port_clock_case`, `shift_sim_case`, `reset_xcheck_case`, `equiv_case`, `bench_case`, `share_cases` | each of the project's own checks run on a bad input, where it must fail |
+| `make final_check_case`, `hold_case`, `clock_case`, `floorplan_check_case`, `scan_port_clock_case`, `shift_sim_case`, `reset_xcheck_case`, `equiv_case`, `eco1_equiv_case`, `bench_case`, `share_cases` | each of the project's own checks run on a bad input, where it must fail |
 
 A first run from a fresh clone: `make sim` runs the bench (under a minute), `make final` lays
-out the block (about 13 minutes), and `signoff run signoff/potto_mfi.toml --only lock,design`
-checks the configuration and the sources in a minute. The whole sign-off takes about two hours
-on top of the layout.
+out the block (about 7 minutes on this machine in r023, 13 in r018), `make eco1_final` adds the
+ECO (about 3 minutes), and `signoff run signoff/potto_mfi.toml --only lock,design` checks the
+configuration and the sources in a minute. The whole sign-off takes about an hour for each
+configuration on top of the layout.
 
 ## Tools
 
@@ -128,7 +146,11 @@ protocol models.
 - `doc/specification.rst`: the design, floorplan, clocking and budgets
 - `doc/interface.rst`: ports, registers and behaviour, complete enough to verify from
 - `doc/integration.rst`: notes for chip integration and the hand-off views
-- `doc/design_review.rst`: the review findings and what covers each
+- `doc/design_review.rst`: the review findings and what covers each, those of the ECO's plan
+  included
 - `doc/models.rst`: the protocol models
-- `views/`: the committed text views for integration
+- `views/`: the committed text views of release 1.0 for integration, and `views/eco1/` those of
+  release 1.1
+- `eco/`: the RTL and bench patches of release 1.1, and the design file that points the ECO's
+  sign-off configuration `signoff/potto_mfi_eco1.toml` at the patched copy
 - `runs/`: the run table and a record of each run that decided something
