@@ -273,3 +273,14 @@ that decided something are beside this table.
      - 91,344
      - 14,942
      - `r023 <r023_eco_inject.rst>`_
+   * - r024
+     - 50d5b32
+     - whole sign-off of the ECO with the record, SIGNOFF PASS
+     - +19.1 (sign-off)
+     - 0
+     - +5.6 (sign-off, FF)
+     - 0
+     - 0
+     - 91,344
+     - 14,942
+     - `r024 <r024_eco_signoff.rst>`_

@@ -17,3 +17,21 @@ potto_mfi,synth_cells,78195
 potto_mfi,timed_endpoints,90908
 potto_mfi,wire_length_um,941523
 potto_mfi,write_minus_command_latency,0
+potto_mfi_eco1,bench_command_latency_cycles,3
+potto_mfi_eco1,bench_cycles_per_burst,4
+potto_mfi_eco1,bench_read_latency_cycles,5
+potto_mfi_eco1,bench_write_latency_cycles,3
+potto_mfi_eco1,cell_area_um2,14941.7
+potto_mfi_eco1,core_area_um2,48410.1
+potto_mfi_eco1,die_area_um2,49748.2
+potto_mfi_eco1,excepted_endpoints,284
+potto_mfi_eco1,exceptions,15
+potto_mfi_eco1,hold_slack_ns,0.005639
+potto_mfi_eco1,max_delays_ns,17.4
+potto_mfi_eco1,period_ns,0.6667
+potto_mfi_eco1,power_mw,195.393
+potto_mfi_eco1,setup_slack_ns,0.019133
+potto_mfi_eco1,synth_cells,79004
+potto_mfi_eco1,timed_endpoints,90916
+potto_mfi_eco1,wire_length_um,943555
+potto_mfi_eco1,write_minus_command_latency,0
