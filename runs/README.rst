@@ -284,3 +284,14 @@ that decided something are beside this table.
      - 91,344
      - 14,942
      - `r024 <r024_eco_signoff.rst>`_
+   * - r025
+     - f890b90
+     - release run (make release) of both configurations, SIGNOFF PASS at the release bars, release 1.1
+     - +19.1 (sign-off)
+     - 0
+     - +5.6 (sign-off, FF)
+     - 0
+     - 0
+     - 91,344
+     - 14,942
+     - `r025 <r025_release.rst>`_

@@ -12,10 +12,20 @@ is one flat block in ASAP7 at 1.5 GHz with 18 SRAMs and about 85,000 cells.
 
 | release | commit | run record |
 |---|---|---|
+| 1.1 | f890b90 | r023 (the ECO on the 1.0 database), r024 (its whole sign-off with the record), r025 (release run) |
 | 1.0 | ddaa6c8 | r019 (whole sign-off with the record), r021 (release run) |
 
 Each release is the commit of main given in this table, and where tags carry it is also tagged
-(`v1.0`). The release run r021 built release 1.0 with `make THREADS=8 release` in a fresh clone
+(`v1.0`, `v1.1`). **Release 1.1** adds the `INJECT` register, which arms each subchannel for
+injection, as a metal-only change on the routed database of release 1.0: 45 spare cells rewired,
+no cell added, removed, resized or moved, and 96 nets rerouted (r023, r024). Its RTL and bench
+changes are the patches in `eco/`, and its sign-off configuration is
+`signoff/potto_mfi_eco1.toml`. The release run r025 built release 1.1 from a fresh clone with
+`make THREADS=8 SIGNOFF_JOBS=7 release`, which rebuilds the 1.0 database and the ECO on it, and
+gave SIGNOFF PASS at the release bars for both configurations, with the project's own checks
+passing on both.
+
+The release run r021 built release 1.0 with `make THREADS=8 release` in a fresh clone
 and gave SIGNOFF PASS at the release bars (31 checks passed, 3 not applicable, its figures within
 2% of the record), with the project's own checks passing on the same build. The sign-off figures
 under Targets and results come from the whole run r019, which recorded them on the same database,
@@ -55,11 +65,23 @@ run r019 built again from an empty folder with the same results. Sign-off figure
 | router violations | none | 0, and no global-route overflow | r018 |
 | bench coverage | 90% of lines and branches | 100% of lines, 99.63% of branches | r019 |
 | mutants caught | all | 30 of 30, and 20 of 20 in control logic | r019 |
+| release 1.1: cells added, removed, resized, moved | none | 0, 0, 0, 0 (45 spare cells rewired) | r024 |
+| release 1.1: nets rerouted | counted, at most 100 | 96 | r024 |
+| release 1.1: setup and hold at SS, TT, FF, both modes | no negative slack | setup +19.1 ps, hold +5.6 ps (func FF) in sign-off; setup +6.4 ps in the flow (func SS) | r023, r024 |
+| release 1.1: ECO netlist equal to the patched RTL | proved | eqcheck in 13 s; sign-off equiv and rtl | r023, r024 |
+| release 1.1: bench on the patched RTL | coverage 90%, all mutants | 100% of lines, 99.63% of branches, every mutant caught | r024 |
 
 ## Status
 
+Release 1.1 (commit f890b90) is signed off: the release run r025 gave SIGNOFF PASS at the
+release bars for the 1.0 configuration on the rebuilt 1.0 database and for the ECO's
+configuration on the ECO database, and the project's own checks passed on both. Release 1.0
+stays in the table of releases, and make still rebuilds its database from `rtl/` and `flow/`
+unchanged.
+
 The RTL, the testbench and the protocol models are complete at full size, and the RTL is frozen.
-The bench passes its eleven runs on the RTL and on both netlists. The two Murphi models
+The bench passes its eleven runs on the RTL and on both netlists, and its twelve runs of release
+1.1 on the patched RTL and the ECO's netlists. The two Murphi models
 (`make model`) find no error, and each of their 13 planted faults is found. The routed netlist
 proves equal to the RTL.
 
