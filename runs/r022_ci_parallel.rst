@@ -75,3 +75,7 @@ wall time       971     verdict         15 passed, 0 failed
 
 The two function runs (764 s together) ended before the flow steps did, so the flow set the wall
 time. Not measured: the same run on an idle machine.
+
+At e1d09f4, after the ECO gained its buffers, the same CI on a fresh clone with an empty
+``HOME`` and the machine otherwise idle passed 15 steps in 837 s (flow 37, early 219, route 344,
+eco1 148, function 330 and eco1_function 388 s beside them).
