@@ -125,6 +125,79 @@ define_mode_scenes shift $corners(repair)
 read_sdc -mode shift constraints/shift.sdc
 set_mode func
 unset_dont_use [get_lib_cells $cts(hold_cells)]
+# The setup repair of placement buffered the long paths against a placement that missed by up to
+# 0.9 ns. Its buffers and inverter pairs come out here, and the repair behind the tree buffers those
+# paths again.
+set block [ord::get_db_block]
+set rebuffers {}
+foreach inst [$block getInsts] {
+  if {[string match rebuffer* [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} {
+    lappend rebuffers [$inst getName]
+  }
+}
+puts "placement buffers taken out: [llength $rebuffers]"
+if {[llength $rebuffers]} {
+  remove_buffers {*}$rebuffers
+}
+# An inverter of the repair whose loads are all inverters of the repair heads a pair: the second
+# inverters' loads go back onto the first one's input net.
+proc repair_inverter {inst} {
+  return [expr {[string match rebuffer* [$inst getName]] && [string match INV* [[$inst getMaster] getName]]}]
+}
+proc inverter_pins {inst} {
+  set in NULL
+  set out NULL
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} { set in $iterm }
+    if {[$iterm isOutputSignal]} { set out $iterm }
+  }
+  return [list $in $out]
+}
+set pairs 0
+foreach name [lmap inst [$block getInsts] { $inst getName }] {
+  set first [$block findInst $name]
+  if {$first eq "NULL" || ![repair_inverter $first]} continue
+  lassign [inverter_pins $first] first_in first_out
+  set source [$first_in getNet]
+  set middle [$first_out getNet]
+  if {$source eq "NULL" || $middle eq "NULL" || [llength [$middle getBTerms]]} continue
+  set seconds {}
+  foreach iterm [$middle getITerms] {
+    if {$iterm eq $first_out} continue
+    if {![repair_inverter [$iterm getInst]]} { set seconds {}; break }
+    lappend seconds [$iterm getInst]
+  }
+  # loads on cells that must not be touched, such as the clock gates, keep their inverters
+  foreach second $seconds {
+    set far [[lindex [inverter_pins $second] 1] getNet]
+    if {$far eq "NULL"} continue
+    foreach iterm [$far getITerms] {
+      if {[[$iterm getInst] isDoNotTouch]} { set seconds {}; break }
+    }
+    if {![llength $seconds]} break
+  }
+  if {![llength $seconds]} continue
+  foreach second $seconds {
+    lassign [inverter_pins $second] second_in second_out
+    set far [$second_out getNet]
+    if {$far ne "NULL"} {
+      foreach bterm [$far getBTerms] { $bterm connect $source }
+      foreach iterm [$far getITerms] {
+        if {$iterm eq $second_out} continue
+        $iterm disconnect
+        $iterm connect $source
+      }
+      odb::dbInst_destroy $second
+      odb::dbNet_destroy $far
+    } else {
+      odb::dbInst_destroy $second
+    }
+  }
+  odb::dbInst_destroy $first
+  odb::dbNet_destroy $middle
+  incr pairs
+}
+puts "placement inverter pairs taken out: $pairs"
 estimate_parasitics -placement
 repair_design_with_cases
 repair_timing -setup -setup_margin $cts(setup_margin)

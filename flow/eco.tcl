@@ -64,7 +64,9 @@ for {set round 1} {$round <= $eco(rounds) && ([misses] || ($round == 1 && [lleng
   global_route -start_incremental
   foreach net $port_nets {
     set name [$net getName]
-    insert_buffer -net [get_nets $name] -buffer_cell $port_buffer -buffer_name ${name}_port -net_name ${name}_buffered
+    # a bus bit's brackets would stand unescaped in the new names
+    set base [regsub -all {[^A-Za-z0-9_]} $name _]
+    insert_buffer -net [get_nets $name] -buffer_cell $port_buffer -buffer_name ${base}_port -net_name ${base}_buffered
     puts "port $name buffered"
   }
   set port_nets {}

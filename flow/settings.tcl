@@ -94,7 +94,10 @@ set spares(groups) {north 6 east 6 sc0 20 sc1 20 south_west 4}
 set spares(clocks) {north clk_phy east clk_phy sc0 clk_core sc1 clk_core south_west clk_core}
 
 # placement
-set place(density) 0.60
+# The regions are 52 to 62% full for the subchannels and 17% for the shared units, and a target
+# of 0.60 spread each unit's cells out to it. At 0.72 the units stand closer and the router's wire
+# fell by 5% (run r034); 0.75 and 0.80 drew routes round the densest spots.
+set place(density) 0.72
 set place(setup_margin) 0
 set place(signal_layers) M2-M7
 
