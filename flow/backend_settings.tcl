@@ -80,3 +80,9 @@ set finish(slvt_limit) 28
 set eco(rounds) 2
 set eco(setup_margin) 0.0
 set eco(hold_margin) 2.0
+# LVT and SLVT cells go back to RVT in these bands of setup slack at SS, in ps, as long as their
+# paths keep eco(vt_slack)
+set eco(vt_bands) {300 200 150 120 100 85 70 60 50 40 30}
+set eco(vt_slack) 30.0
+# threshold of the clock tree's last level
+set eco(leaf_vt) L

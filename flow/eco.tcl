@@ -1,6 +1,7 @@
 source flow/settings.tcl
 source flow/backend_settings.tcl
 source flow/backend_procs.tcl
+source flow/clock_tree.tcl
 
 set out $flow_dir/eco
 file delete -force $out
@@ -18,6 +19,35 @@ set_routing_layers -signal $route(signal_layers) -clock $cts(trunk_layers)
 set block [ord::get_db_block]
 extract_parasitics -ext_model_file $finish(rules) -for_timing
 report_timing_summary "routed"
+
+# Clock leaves. The tree is built and balanced in SLVT. Its last level, the buffers that drive
+# only register, latch and SRAM clock pins, goes to eco(leaf_vt), whose cells are drawn the same,
+# so placement and wires stand: each leaf is a few picoseconds slower, all of them alike, and the
+# leaves, which switch on every edge, take less power. The repair rounds below mend any setup or
+# hold that this moves.
+set db [ord::get_db]
+set leaves 0
+foreach inst [clock_network_insts] {
+  if {![regexp {^(BUF.*)_ASAP7_75t_SL$} [[$inst getMaster] getName] -> base]} continue
+  set net [output_net $inst]
+  if {$net eq "NULL"} continue
+  set sinks_only 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {[regexp {^(BUF|INV|CKINV|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+      set sinks_only 0
+      break
+    }
+  }
+  if {!$sinks_only} continue
+  set fixed [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $inst swapMaster [$db findMaster ${base}_ASAP7_75t_$eco(leaf_vt)]
+  $inst setDoNotTouch $fixed
+  incr leaves
+}
+puts "clock leaves made $eco(leaf_vt): $leaves"
+report_timing_summary "clock leaves"
 
 proc misses {} {
   foreach scene [get_scenes] {
@@ -131,6 +161,78 @@ for {set round 1} {$round <= $eco(rounds) && ([misses] || ($round == 1 && [lleng
 if {[llength [unbuffered_inputs]]} {
   error "input ports without a buffer: [lmap net [unbuffered_inputs] { $net getName }]"
 }
+
+# Power recovery. Placement repaired timing against a placement that missed by up to 0.9 ns and
+# took LVT and SLVT cells for paths that have room to spare once routed. Such a cell goes back to
+# RVT, which is drawn the same, so placement and wires stand. Cells are taken in bands of falling
+# setup slack; after each band, the band's cells that left a path under eco(vt_slack) return to
+# their own threshold. Clock cells, spare cells and cells that must not be touched keep theirs.
+set clock_cells {}
+foreach inst [clock_network_insts] {
+  dict set clock_cells [$inst getName] 1
+}
+proc cell_slack {inst} {
+  set worst 1e9
+  foreach iterm [$inst getITerms] {
+    if {(![$iterm isInputSignal] && ![$iterm isOutputSignal]) || [$iterm getNet] eq "NULL"} continue
+    set slack [get_property [sta::db_to_sta_pin $iterm] slack_max]
+    if {$slack ne "" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+proc late_cells {insts} {
+  set late {}
+  foreach inst $insts {
+    if {$inst ne "NULL" && [cell_slack $inst] < $::eco(vt_slack)} {
+      lappend late $inst
+    }
+  }
+  return $late
+}
+set candidates {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(.*)_ASAP7_75t_(L|SL)$} $master -> base]} continue
+  if {[$inst isDoNotTouch] || [dict exists $clock_cells [$inst getName]] || [string match spare* [$inst getName]]} continue
+  set regular [$db findMaster ${base}_ASAP7_75t_R]
+  if {$regular eq "NULL"} continue
+  set slack [cell_slack $inst]
+  if {$slack >= [lindex $eco(vt_bands) end]} {
+    lappend candidates [list $inst $slack [$inst getMaster] $regular]
+  }
+}
+set candidates [lsort -real -decreasing -index 1 $candidates]
+set swapped {}
+set tried {}
+foreach low $eco(vt_bands) {
+  set band {}
+  foreach candidate $candidates {
+    lassign $candidate inst slack own regular
+    if {$slack < $low} break
+    if {[dict exists $tried $inst] || [cell_slack $inst] < $low} continue
+    $inst swapMaster $regular
+    dict set tried $inst 1
+    dict set swapped $inst $own
+    lappend band $inst
+  }
+  set back 0
+  while 1 {
+    set late [late_cells [lmap inst $band { expr {[dict exists $swapped $inst] ? $inst : "NULL"} }]]
+    if {![llength $late]} {
+      set late [late_cells [dict keys $swapped]]
+    }
+    if {![llength $late]} break
+    foreach inst $late {
+      $inst swapMaster [dict get $swapped $inst]
+      dict unset swapped $inst
+    }
+    incr back [llength $late]
+  }
+  puts [format "threshold recovery from %.0f ps: %d cells to RVT, %d back, %d in all" $low [llength $band] $back [dict size $swapped]]
+}
+report_timing_summary "threshold recovery"
 
 write_db $flow_dir/eco.odb
 write_def $flow_dir/eco.def
