@@ -121,7 +121,7 @@ The block's trees start at its pins. The chip's tree should deliver
 ``clk_core`` and ``clk_phy`` to the pins early by the block's mean latency, so
 that the block's registers switch with the chip's own, and must keep the T/4
 between the two pins. The latencies from the pins, with extracted wires, are
-(run r031):
+(run r035):
 
 .. list-table::
    :header-rows: 1
@@ -132,29 +132,29 @@ between the two pins. The latencies from the pins, with extracted wires, are
      - TT
      - FF
    * - ``clk_core`` mean latency
-     - 303.3 ps
-     - 236.5 ps
-     - 201.5 ps
+     - 282.5 ps
+     - 220.3 ps
+     - 187.8 ps
    * - ``clk_core`` insertion (latest)
-     - 336.2 ps
-     - 263.2 ps
-     - 226.4 ps
+     - 318.5 ps
+     - 250.3 ps
+     - 215.1 ps
    * - ``clk_core`` skew
-     - 23.3 ps
-     - 19.7 ps
-     - 20.1 ps
+     - 28.5 ps
+     - 22.9 ps
+     - 20.2 ps
    * - ``clk_phy`` mean latency
-     - 281.4 ps
-     - 223.3 ps
-     - 193.2 ps
+     - 257.5 ps
+     - 203.2 ps
+     - 174.9 ps
    * - ``clk_phy`` insertion (latest)
-     - 305.3 ps
-     - 242.1 ps
-     - 209.3 ps
+     - 286.2 ps
+     - 223.6 ps
+     - 190.0 ps
    * - ``clk_phy`` skew
-     - 8.1 ps
-     - 6.7 ps
-     - 6.2 ps
+     - 14.8 ps
+     - 9.5 ps
+     - 6.8 ps
 
 The port budgets count from the mean ``clk_phy`` latency at the port
 registers, so a PHY times against its own clock edge delayed by that mean.
@@ -375,14 +375,14 @@ VDD and VSS are on the block's M8 and M9 mesh. The chip must feed both rails at
 bump sites on a 50 um grid over the block, alternating VDD and VSS, or more
 densely. The sign-off takes its feed points at those sites, each as wide as
 the straps under a 16 um pad. On the sustained workload at 1.5 GHz the block
-draws 197.2 mW, of which 147.1 mW is its 18 SRAMs (sign-off run r032). The SRAM figure
+draws 194.9 mW, of which 147.1 mW is its 18 SRAMs (sign-off run r036). The SRAM figure
 rests on typical-only views and is an estimate.
 
 The IR-drop limit of 3% per rail is shared between the levels, since their
 drops add. The block's own static drop, from its feed points to its cell
-rails with each SRAM counted at 4 mW more, is 1.14% on VDD and 1.01% on
-VSS (sign-off run r032). The chip's grid and package, from the supply to those feed
-points, must stay within the rest of the 3%, 1.86% on VDD, or within what the
+rails with each SRAM counted at 4 mW more, is 1.18% on VDD and 1.00% on
+VSS (sign-off run r036). The chip's grid and package, from the supply to those feed
+points, must stay within the rest of the 3%, 1.82% on VDD, or within what the
 chip's own limit leaves after the block's share.
 
 

@@ -891,8 +891,8 @@ the block stayed 0.25% under its 2%. The last row shows the share of the grid
 below M8, so about two thirds of the drop is in the mesh. The grid is laid by
 query, so it follows the moved SRAMs with the same straps over each, and the
 sign-off command's IR check computes the drop of each release on its routed
-database with the workload's activity: 1.14% on VDD and 1.01% on VSS for
-release 1.2 (run r032), against 1.11% and 1.07% for release 1.0 (run r019).
+database with the workload's activity: 1.18% on VDD and 1.00% on VSS for
+release 1.2 (run r036), against 1.11% and 1.07% for release 1.0 (run r019).
 
 
 Clock tree
@@ -1097,8 +1097,9 @@ run r018, within 20 ps of the planned 30. The lead is tree delay and shrinks
 at the faster corners, where the cells speed up and the long tap wires do not:
 0.4 to 30.5 ps at TT and -8.5 to 28.0 ps at FF in r018. With release 1.2's
 floorplan every SRAM stands beside its registers, the taps are shorter, and
-the leads are 22.8 to 33.2 ps at SS, 13.6 to 25.6 ps at TT and 6.3 to
-21.3 ps at FF (run r031). Setup and hold into and out of every SRAM are met at
+the leads were 22.8 to 33.2 ps at SS and 6.3 to 21.3 ps at FF in run r031,
+and are 18.0 to 31.7 ps at SS, 9.3 to 20.9 ps at TT and 3.7 to 18.0 ps at FF in the
+denser placement of run r035. Setup and hold into and out of every SRAM are met at
 all three corners in both modes.
 
 The clock insertion script measures insertion delay, skew within each tree and
@@ -1238,7 +1239,7 @@ with 400 um² for the core-to-port bits and 30 um² for the PHY inputs inside
 the rest. With the port latches the core-to-port row needs almost nothing,
 while a minimum input delay of 0 costs the PHY inputs about four times the
 first guess, so both rows are drawn from what run r016 measured. The reports
-of run r018 (release 1.0's floorplan) and run r031 (release 1.2's) give:
+of run r018 (release 1.0's floorplan) and run r035 (release 1.2's) give:
 
 .. list-table::
    :header-rows: 1
@@ -1247,61 +1248,66 @@ of run r018 (release 1.0's floorplan) and run r031 (release 1.2's) give:
    * - Row
      - r018 cells
      - r018 (um²)
-     - r031 cells
-     - r031 (um²)
+     - r035 cells
+     - r035 (um²)
      - Budget (um²)
    * - Core to port
      - 33
      - 1.94
-     - 43
-     - 2.58
+     - 7
+     - 0.41
      - 100
    * - SRAM inputs
      - 59
      - 3.50
-     - 150
-     - 9.81
+     - 307
+     - 19.23
      - 50
    * - Test clock in shift
      - 1,909
      - 122.22
-     - 2,276
-     - 143.25
+     - 2,079
+     - 132.88
      - 350
    * - of which SI pins and scan ports
      - 259
      - 15.31
-     - 294
-     - 17.29
+     - 202
+     - 11.97
      -
    * - PHY inputs
      - 1,708
      - 115.87
-     - 1,598
-     - 115.42
+     - 1,853
+     - 125.61
      - 150
    * - All others
      - 534
      - 31.26
-     - 469
-     - 27.54
+     - 322
+     - 18.98
      - 100
    * - Total
      - 4,243
      - 274.79
-     - 4,536
-     - 298.60
+     - 4,568
+     - 297.11
      - 750
 
-The hold cells take 1.97% of the cell area in r031, against the limit of 7%.
-Release 1.2 holds 23.81 um² more than release 1.0 and 1.1, mostly shift-mode
-hold between clock-gate branches, whose trees reach farther round the moved
-SRAMs, so its goal of no more hold cells than release 1.1 is not met and is
+The hold cells take 1.97% of the cell area in r035, against the limit of 7%.
+Release 1.2 holds 22.32 um² more than release 1.0 and 1.1, in shift-mode hold
+and at the SRAM inputs, whose trees reach farther round the moved SRAMs, so its
+goal of no more hold cells than release 1.1 is not met and is
 listed as open. The hand-off view ``potto_mfi_hold.rpt`` gives the area per
 launch and capture domain pair, and per pair and cause.
 
 SLVT is kept for the clock trees and for timing repair. Synthesis maps to RVT
 and LVT first, and the limit of 28% leaves room for about 25,000 SLVT cells.
+Once routed, the ECO stage puts the tree's last level, the buffers that drive
+only register, latch and SRAM clock pins, in LVT, and returns LVT and SLVT
+cells outside the clock network that keep 30 ps of setup slack at SS to RVT.
+Both keep each cell's footprint, so placement and wires stand, and together
+they took 1.0 mW off the workload power (run r035).
 
 Test
 ====

@@ -383,3 +383,36 @@ that decided something are beside this table.
      - 94,815
      - 15,190
      - `r033 <r033_release.rst>`_
+   * - r034
+     - d9e81c9 (scratch), 9f85424
+     - placement density and the placement repair's buffers, routed, power checked
+     - +17.0 to +35.4; +26.8 committed
+     - 0
+     - +6.0 (FF)
+     - 0
+     - 0
+     - see record
+     - see record
+     - `r034 <r034_density_rebuffering.rst>`_
+   * - r035
+     - 992d24a
+     - LVT clock leaves and threshold recovery in the ECO stage, GDS and views, power checked
+     - +22.2
+     - 0
+     - +5.1 (shift SS)
+     - 0
+     - 0
+     - 93,452
+     - 15,064
+     - `r035 <r035_power_recovery.rst>`_
+   * - r036
+     - 220dcf2
+     - whole sign-off with the record, SIGNOFF PASS, every goal met
+     - +20.0 (sign-off)
+     - 0
+     - +3.6 (sign-off, shift SS)
+     - 0
+     - 0
+     - 93,452
+     - 15,064
+     - `r036 <r036_signoff.rst>`_

@@ -8,7 +8,7 @@ ways in the west columns, sc1's tag ways side by side at the corner of its L, th
 regions fencing global placement, the tree at the core centre and SLVT local trees. This is the
 database that the sign-off run r032 signs off.
 
-.. image:: layout.png
+.. image:: layout_r031.png
 
 Release 1.1's layout, drawn the same way from its ECO database:
 
