@@ -416,3 +416,14 @@ that decided something are beside this table.
      - 93,452
      - 15,064
      - `r036 <r036_signoff.rst>`_
+   * - r037
+     - a68c35d
+     - release run from a fresh clone, SIGNOFF PASS at the release bars
+     - +20.0 (sign-off)
+     - 0
+     - +3.6 (sign-off, shift SS)
+     - 0
+     - 0
+     - 93,452
+     - 15,064
+     - `r037 <r037_release.rst>`_

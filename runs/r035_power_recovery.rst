@@ -8,6 +8,10 @@ run r036 signs off.
 
 .. image:: layout.png
 
+Release 1.1's layout, drawn the same way from its ECO database:
+
+.. image:: layout_release_1.1.png
+
 Cause. r034's layout met the wire goal and missed the power goal by 0.49 mW (195.88 against
 195.39 mW). The SRAMs take 147.11 mW and are the same in every layout; the cells take 48.8 mW.
 The per-instance report of the power check gave the shares of the cells (workload power, mW):

@@ -12,20 +12,21 @@ in ASAP7 at 1.5 GHz with 18 SRAMs and about 85,000 cells.
 
 | release | commit | run records | rebuilt by |
 |---|---|---|---|
-| 1.2 | the commit that records r036 (`v1.2` once its release run passes) | r034 and r035 (layout), r036 (whole sign-off with the record), r037 (release run of that commit) | `make THREADS=8 SIGNOFF_JOBS=7 release` at that commit |
+| 1.2 | a68c35d | r034 and r035 (layout), r036 (whole sign-off with the record), r037 (release run of that commit) | `make THREADS=8 SIGNOFF_JOBS=7 release` at that commit |
 | 1.1 | f890b90 | r023 (the ECO on the 1.0 database), r024 (its whole sign-off with the record), r025 (release run) | the same command at that commit, which builds 1.0 and the ECO on it |
 | 1.0 | ddaa6c8 | r019 (whole sign-off with the record), r021 (release run) | `make THREADS=8 release` at that commit |
 
 Each release is the commit of main given in this table, and where tags carry it is also tagged
-(`v1.0`, `v1.1`). Releases 1.0 and 1.1 are rebuilt from their own commits, in a fresh clone with
+(`v1.0`, `v1.1`, `v1.2`). Releases 1.0 and 1.1 are rebuilt from their own commits, in a fresh clone with
 an empty build folder; main no longer builds their databases. **Release 1.2** is a full-layer
 release. It holds release 1.1's `INJECT` register in the RTL, as an ordinary register on a scan
 chain, and lays the block out again with each subchannel's SRAMs beside the logic that reads them
 and each subchannel in a placement region of its own, with the abstract of release 1.1: the same
 outline and every pin on its layer and place.
 
-Release 1.2 passed its whole sign-off with every goal met (r036). Its release run, at the
-sign-off's release bars from a fresh clone of the commit that records r036, is r037.
+Release 1.2 (a68c35d, tagged `v1.2`) is signed off: the release run r037 from a fresh clone of
+that commit gave SIGNOFF PASS at the release bars, with every goal met and the project's own
+checks passing.
 
 The RTL is frozen at commit 5e0cf9d; release 1.2 changes it only by the fold-in of release 1.1,
 whose reasons are the design review's rows A1 to A10. The outline at freeze, 220.0 x 220.05 um at
@@ -83,7 +84,7 @@ Release 1.2 holds release 1.1 in its RTL and a new floorplan by the data flow. I
 every target of the requirements and every sign-off goal of the release, and keeps the abstract
 of release 1.1: the whole sign-off r036 gave SIGNOFF PASS with setup +20.0 ps and hold +3.6 ps,
 942,141 um of wire against release 1.1's 943,555, and 194.87 mW on the workload against 195.39.
-The release run is r037. The project's own target of no more hold and delay cells than release 1.1 is open
+The release run r037 rebuilt the same layout and passed at the release bars. The project's own target of no more hold and delay cells than release 1.1 is open
 (297.11 against 274.79 um2, `signoff/pending`). Releases 1.1 (f890b90) and 1.0 (ddaa6c8) are
 signed off and stay in the table of releases.
 
