@@ -27,10 +27,10 @@ proc inst_location {inst} {
   return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
-# both modes, each with a scene a corner; the scenes stand before each file is read, so that its
-# port budgets find the tree's arrivals
+# every timing mode, each with a scene a corner; the scenes stand before each file is read, so that
+# its port budgets find the tree's arrivals
 proc read_modes {names} {
-  foreach mode {func shift} {
+  foreach mode $::timing_modes {
     set_mode $mode
     define_mode_scenes $mode $names
     read_sdc -mode $mode constraints/$mode.sdc
@@ -64,7 +64,7 @@ proc overflow_edges {report} {
 # repair and set again after it.
 proc repair_design_with_cases {} {
   set cases {}
-  foreach mode {func shift} {
+  foreach mode $::timing_modes {
     set_mode $mode
     foreach port [all_inputs] {
       set value [sta::pin_case_logic_value [sta::get_port_pin $port]]

@@ -5,6 +5,11 @@ foreach corner $corners(names) {
 }
 set corners(repair) {ss ff}
 
+# timing modes: both speed grades' functional constraints and scan shift
+# Setup binds at 1.6 GHz (func_6400), and the hold of the core-to-port words at 1.5 GHz (func),
+# whose quarter-period edge comes 10.4 ps later, so the repairs hold every mode at once.
+set timing_modes {func func_6400 shift}
+
 # clock tree
 # The trunk is repeated about every 75 um of M5 to M7, where an SLVT BUFx16f drives its segment in
 # about 30 ps at SS.
@@ -80,9 +85,9 @@ set finish(slvt_limit) 28
 set eco(rounds) 2
 set eco(setup_margin) 0.0
 set eco(hold_margin) 2.0
-# LVT and SLVT cells go back to RVT in these bands of setup slack at SS, in ps, as long as their
-# paths keep eco(vt_slack)
-set eco(vt_bands) {300 200 150 120 100 85 70 60 50 40 30}
-set eco(vt_slack) 30.0
+# LVT and SLVT cells go back to RVT in these bands of setup slack at SS and 1.6 GHz, in ps, as
+# long as their paths keep eco(vt_slack)
+set eco(vt_bands) {300 200 150 120 100 85 70 60 50 40 30 20 15}
+set eco(vt_slack) 15.0
 # threshold of the clock tree's last level
 set eco(leaf_vt) L

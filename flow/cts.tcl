@@ -119,10 +119,12 @@ hold_tree [clock_network_insts]
 estimate_parasitics -placement
 report_clock_latency -digits 1
 
-# timing repair behind the tree, both modes, setup at SS and hold at FF and SS
-set_mode shift
-define_mode_scenes shift $corners(repair)
-read_sdc -mode shift constraints/shift.sdc
+# timing repair behind the tree, every mode, setup at SS and hold at FF and SS
+foreach mode [lrange $timing_modes 1 end] {
+  set_mode $mode
+  define_mode_scenes $mode $corners(repair)
+  read_sdc -mode $mode constraints/$mode.sdc
+}
 set_mode func
 unset_dont_use [get_lib_cells $cts(hold_cells)]
 # The setup repair of placement buffered the long paths against a placement that missed by up to

@@ -4,7 +4,7 @@ foreach lib $libs(liberty) {
   read_liberty $lib
 }
 read_db $flow_dir/scan.odb
-read_sdc constraints/func.sdc
+read_sdc constraints/func_6400.sdc
 source $platform/setRC.tcl
 set_dont_use [get_lib_cells $libs(dont_use)]
 set_routing_layers -signal $place(signal_layers)

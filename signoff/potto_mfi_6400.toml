@@ -1,0 +1,25 @@
+include = ["signoff/potto_mfi_6400.limits.toml", "signoff/power_sources.toml", "signoff/potto_mfi_common.toml"]
+
+# DDR5-6400 grade, 1.6 GHz core
+[[mode]]
+name = "func"
+sdc = ["constraints/func_6400.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# release 1.3
+[[goal]]
+figure = "power_mw"
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.0
+
+[[goal]]
+figure = "wire_length_um"
