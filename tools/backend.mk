@@ -6,7 +6,7 @@ CLOCK_DIR := $(FLOW_DIR)/clock
 FINAL_DIR := $(FLOW_DIR)/final
 VIEW_DIR := $(FLOW_DIR)/views
 BACKEND_TCL := flow/backend_settings.tcl flow/backend_procs.tcl flow/settings.tcl
-BACKEND_SDC := constraints/func.sdc constraints/shift.sdc /opt/signoff/sdc.tcl
+BACKEND_SDC := constraints/func.sdc constraints/func_6400.sdc constraints/func_common.sdc constraints/shift.sdc /opt/signoff/sdc.tcl
 
 .PHONY: spares cts route eco final views gds clock_case hold_case
 
@@ -74,7 +74,7 @@ $(CLOCK_DIR)/final.done: $(FINAL_DIR)/potto_mfi.odb flow/clock_check.tcl scripts
 # timing of each mode at each corner on the extracted layout
 $(FINAL_DIR)/reports/done: $(FINAL_DIR)/potto_mfi.odb flow/final_report.tcl $(wildcard scripts/*.tcl)
 	@mkdir -p $(@D)
-	@for mode in func shift; do for corner in $(CORNER_NAMES); do \
+	@for mode in func func_6400 shift; do for corner in $(CORNER_NAMES); do \
 	  MODE=$$mode CORNER=$$corner /usr/bin/time -f '%e s, %M kB' -o $(LOGS)/report_$${mode}_$$corner.time \
 	    $(LAYOUT) flow/final_report.tcl > $(LOGS)/report_$${mode}_$$corner.log 2>&1 \
 	    || { echo "timing report $$mode at $$corner did not run, see $(LOGS)/report_$${mode}_$$corner.log"; exit 1; }; \

@@ -7,6 +7,8 @@ OPENROAD ?= openroad
 export PLATFORM_DIR FLOW_DIR THREADS RANGE_DESCRIPTORS
 
 NETLIST := $(FLOW_DIR)/synth/potto_mfi.v
+# synthesis and placement aim at the faster grade
+SYNTH_SDC := constraints/func_6400.sdc
 LOGS := $(FLOW_DIR)/logs
 LAYOUT := $(LAYPNR) -threads $(THREADS) -no_splash -exit
 TIMED = /usr/bin/time -f '%e s, %M kB' -o $(LOGS)/$(1).time
@@ -34,11 +36,11 @@ endef
 TOOL_VERSIONS = "$(shell $(GATESYN) --version)" "$(shell $(LAYPNR) -version)"
 
 $(FLOW_DIR)/synth.stamp: FORCE
-	$(call stamp,$(RTL_FILES) tools/synth.tcl constraints/func.sdc /opt/signoff/sdc.tcl,RANGE_DESCRIPTORS=$(RANGE_DESCRIPTORS) $(TOOL_VERSIONS),synthesis)
+	$(call stamp,$(RTL_FILES) tools/synth.tcl $(SYNTH_SDC) constraints/func_common.sdc /opt/signoff/sdc.tcl,RANGE_DESCRIPTORS=$(RANGE_DESCRIPTORS) $(TOOL_VERSIONS),synthesis)
 
 $(NETLIST): $(FLOW_DIR)/synth.stamp
 	@mkdir -p $(@D) $(LOGS)
-	SYNTH_DIR=$(@D) RTL_FILES="$(RTL_FILES)" SDC_FILE=constraints/func.sdc \
+	SYNTH_DIR=$(@D) RTL_FILES="$(RTL_FILES)" SDC_FILE=$(SYNTH_SDC) \
 	  $(call TIMED,synth) $(GATESYN) tools/synth.tcl > $(LOGS)/synth.log 2>&1
 
 $(FLOW_DIR)/floorplan.stamp: $(NETLIST) FORCE
@@ -60,13 +62,13 @@ $(FLOW_DIR)/scan.odb: $(FLOW_DIR)/scan.stamp
 	$(call TIMED,scan) $(LAYOUT) flow/scan_swap.tcl > $(LOGS)/scan.log 2>&1
 
 $(FLOW_DIR)/place.stamp: $(FLOW_DIR)/scan.odb FORCE
-	$(call stamp,$(FLOW_DIR)/scan.def flow/place.tcl flow/regions.tcl constraints/func.sdc /opt/signoff/sdc.tcl,$(TOOL_VERSIONS),libs|place|regions)
+	$(call stamp,$(FLOW_DIR)/scan.def flow/place.tcl flow/regions.tcl $(SYNTH_SDC) constraints/func_common.sdc /opt/signoff/sdc.tcl,$(TOOL_VERSIONS),libs|place|regions)
 
 $(FLOW_DIR)/place.odb: $(FLOW_DIR)/place.stamp
 	$(call TIMED,place) $(LAYOUT) flow/place.tcl > $(LOGS)/place.log 2>&1
 
 $(FLOW_DIR)/reports.stamp: $(FLOW_DIR)/place.odb FORCE
-	$(call stamp,$(FLOW_DIR)/place.def flow/report.tcl $(wildcard scripts/*.tcl) constraints/func.sdc constraints/shift.sdc,$(TOOL_VERSIONS),libs|report)
+	$(call stamp,$(FLOW_DIR)/place.def flow/report.tcl $(wildcard scripts/*.tcl) constraints/func.sdc constraints/func_common.sdc constraints/shift.sdc,$(TOOL_VERSIONS),libs|report)
 
 $(FLOW_DIR)/reports/done: $(FLOW_DIR)/reports.stamp
 	@mkdir -p $(@D)

@@ -30,7 +30,8 @@ set_design_rules -same_polarity
 read_rtl -top potto_mfi -parameter RANGE_DESCRIPTORS=$::env(RANGE_DESCRIPTORS) {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
-synthesize -stages $out/stages
+# The high effort met the 1.6 GHz clock by the layout estimate, which the default missed by 35 ps.
+synthesize -effort high -stages $out/stages
 write_netlist $out/potto_mfi.v
 
 report_results > $out/results.rpt
