@@ -44,10 +44,10 @@ with a fresh build.
      - SS, TT, FF
      - no (about 4 MB each)
      - Timing models, each written in a session of its own corner, so that it
-       carries that corner's clock-to-output, and from constraints without the
-       board's driving cell, which the chip's own drivers replace. The SRAMs
-       have typical views only, so every figure of a path through an SRAM is
-       an estimate at SS and FF.
+       carries that corner's clock-to-output, and from the 1.5 GHz
+       constraints without the board's driving cell, which the chip's own
+       drivers replace. The SRAMs have typical views only, so every figure
+       of a path through an SRAM is an estimate at SS and FF.
    * - ``potto_mfi.v``
      - all
      - no
@@ -58,8 +58,9 @@ with a fresh build.
      - no
      - Parasitics of the routed block. The kit has one set of extraction
        rules, so the three files hold the same extraction.
-   * - ``potto_mfi_func.sdc``, ``potto_mfi_shift.sdc``
-     - func, shift
+   * - ``potto_mfi_func.sdc``, ``potto_mfi_func_6400.sdc``,
+       ``potto_mfi_shift.sdc``
+     - func at 1.5 GHz, func at 1.6 GHz, shift
      - yes
      - Each mode's constraints as the layout tool writes them behind the
        built tree, with every object named and no file sourced.
@@ -90,11 +91,11 @@ Clocks
      - Frequency
      - Source and relation
    * - ``clk_core``
-     - 1.5 GHz
-     - PLL. Period T = 666.7 ps.
+     - 1.5 or 1.6 GHz
+     - PLL. Period T = 666.7 ps or 625.0 ps (see `Speed grades`_).
    * - ``clk_phy``
-     - 1.5 GHz
-     - Same PLL, rising T/4 = 166.7 ps after ``clk_core`` at the pins.
+     - 1.5 or 1.6 GHz
+     - Same PLL, rising T/4 after ``clk_core`` at the pins.
    * - ``pclk``
      - 100 MHz
      - APB clock, asynchronous.
@@ -159,6 +160,48 @@ between the two pins. The latencies from the pins, with extracted wires, are
 The port budgets count from the mean ``clk_phy`` latency at the port
 registers, so a PHY times against its own clock edge delayed by that mean.
 ``pclk`` and ``clk_ts`` are asynchronous to the rest and need no balance.
+
+Speed grades
+------------
+
+One layout serves DDR5-6000 and DDR5-6400, and is signed off at each. The
+PLL runs ``clk_core`` at a quarter of the data rate and ``clk_phy`` a quarter
+of a period after it. The PLL and ``READ_LATENCY`` (see `Read latency`_) are
+all that change with the grade. The PLL must give:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 18 22 28
+
+   * - Grade
+     - ``clk_core``, ``clk_phy``
+     - ``clk_phy`` after ``clk_core`` at the pins
+     - Offset window at the crossing flops
+     - Constraints
+   * - DDR5-6000
+     - 1.5 GHz, T = 666.7 ps
+     - 166.7 ps
+     - 106.7 to 226.7 ps
+     - ``views/potto_mfi_func.sdc``
+   * - DDR5-6400
+     - 1.6 GHz, T = 625.0 ps
+     - 156.25 ps
+     - 96.25 to 216.25 ps
+     - ``views/potto_mfi_func_6400.sdc``
+
+The phase of ``clk_phy`` is a quarter of the grade's own period, not a delay
+fixed in picoseconds. ``pclk``, ``clk_ts``, the test clock, the shift
+constraints and every port budget are the same at both grades. Both core
+clocks should have 50% duty, and the duty cycle that the block accepts at
+each grade is given in `Constraints and modes`_.
+
+The block is timed at the exact quarter period. A static phase error between
+the pins moves every crossing offset by the same amount. The block's trees put
+the offsets at T/4 less 14.4 to 49.2 ps at SS and T/4 less 6.2 to 28.5 ps at
+FF (run r035), the same at both grades, so the offsets leave their window when
+``clk_phy`` is more than 10.8 ps early or more than 66.2 ps late at the pins.
+Inside those figures an error still comes off the timing margins, so an
+expected error must be given back as a changed waveform, as above.
 
 
 Resets
@@ -267,14 +310,16 @@ latency at the port registers, and the PHYs must meet them at the pins:
        that edge.
    * - ``host_*`` outputs
      - 300 ps, minimum 0
-     - The block drives new data within T - 300 = 366.7 ps of the edge. The
-       PHY may take up to 300 ps of setup and needs no hold past the edge.
+     - The block drives new data within T - 300 ps of the edge (366.7 ps at
+       1.5 GHz, 325.0 ps at 1.6 GHz). The PHY may take up to 300 ps of setup
+       and needs no hold past the edge.
    * - ``dimm_*`` inputs
      - 270 ps, minimum 0
      - As the host side, with 270 ps.
    * - ``dimm_*`` outputs
      - 270 ps, minimum 0
-     - The block drives within 396.7 ps of the edge.
+     - The block drives within T - 270 ps of the edge (396.7 ps at 1.5 GHz,
+       355.0 ps at 1.6 GHz).
 
 The board drivers and loads of the sign-off are a BUFx4 and 4 fF on every
 pin. A minimum of 0 is the hardest case for hold at the inputs: the 707 PHY
@@ -316,8 +361,15 @@ its reason in the file.
        word. Crossings with ``pclk`` and ``clk_ts``
        bounded to one destination period with clock latency ignored and hold
        not checked, because they are synchronized. The Gray timestamp bits
-       bounded to 0.333 ns, so that a sample never mixes two counts. Reset
-       pins bounded in the same way, because they enter synchronizers.
+       bounded to half a core period (0.333 ns), so that a sample never mixes
+       two counts. Reset pins bounded in the same way, because they enter
+       synchronizers.
+   * - ``func_6400``
+     - As ``func``, with ``clk_core`` and ``clk_phy`` at 625.0 ps and the
+       rising edge of ``clk_phy`` at 156.25 ps.
+     - As ``func``. The bounds of one core period (``pclk`` into
+       ``clk_core`` and ``rst_core_n``) are 625.0 ps and the Gray bits'
+       bound 0.3125 ns.
    * - ``shift``
      - One test clock of 10 ns on all four clock pins. ``scan_en`` held at
        1, reset pins held at 1. ``scan_in`` and ``scan_out`` timed against
@@ -325,13 +377,15 @@ its reason in the file.
      - None beyond the held pins. The lockup latches inside take care of the
        changes of clock tree along the chains.
 
-The block is timed in both modes, for setup at SS and for hold at SS, TT and
-FF. The chip's constraints should use the block's Liberty views with the same
-waveforms. The falling edge of ``clk_core`` matters: it opens the 712 port
-latches. The constraints assume 50% duty; in run r006 the block kept its
+The block is timed in all three modes, for setup at SS and for hold at SS, TT
+and FF. Each grade is signed off with its own functional mode and the shift
+mode. The chip's constraints should use the block's Liberty views with the
+same waveforms. The falling edge of ``clk_core`` matters: it opens the 712
+port latches. The constraints assume 50% duty; in run r006 the block kept its
 setup and hold with the falling edge up to about 150 ps early or late (a duty
-cycle of about 28% to 72%), and the PLL's duty cycle should stay well inside
-that.
+cycle of about 28% to 72%). At 1.6 GHz the same margins, less the shorter
+windows, give about 119 ps (31% to 69%). The PLL's duty cycle should stay well
+inside that.
 
 In the committed SDC of each mode, every clocked port is timed against the
 clock pin of one register inside the block for each clock, named with
@@ -359,9 +413,11 @@ first beat pair at the DIMM-side pins, so it is 6 phases for the block's own
 command latency plus the DIMM-side PHY's read latency in phases, from a read
 command at its DFI input to its first read-data phase. It must lie between 24
 and 88. After the DIMM side is trained, software writes it for each
-subchannel, with no reads in flight. The setting can be checked under read
-traffic. With a wrong value every read adds one to ``STALE_ENTRIES`` and one
-to ``UNMATCHED_BURSTS``, and with the right value both stay at 0.
+subchannel, with no reads in flight. The DIMM side's latency in clocks differs
+between the speed grades, so a value holds only for the grade at which it was
+trained. The setting can be checked under read traffic. With a wrong value
+every read adds one to ``STALE_ENTRIES`` and one to ``UNMATCHED_BURSTS``, and
+with the right value both stay at 0.
 
 After a core reset, software should wait until the walk-busy bits in
 ``STATUS`` are 0, write ``READ_LATENCY``, and then load descriptors with each

@@ -6,9 +6,10 @@ Potto-MFI is the digital core of a DDR5 fault-injection interposer. It sits
 between the memory controller's PHY and one RDIMM's PHY, passes commands and
 write data through, and corrupts read data on their way to the host according
 to descriptors that software loads over APB3. It is one flat level,
-``potto_mfi``, in ASAP7 at 1.5 GHz, with 18 SRAMs and about 90,000 placed
-cells. Its ports, registers and behaviour are specified in the Potto-MFI
-interface. The structure, clocking and physical plan follow here.
+``potto_mfi``, in ASAP7, with 18 SRAMs and about 90,000 placed cells. One
+layout serves two speed grades, with the core at 1.5 GHz for DDR5-6000 and at
+1.6 GHz for DDR5-6400. Its ports, registers and behaviour are specified in
+the Potto-MFI interface. The structure, clocking and physical plan follow here.
 
 
 Targets
@@ -21,8 +22,8 @@ Targets
    * - Item
      - Target
    * - Clocks, functional mode
-     - ``clk_core`` and ``clk_phy`` 666.7 ps, ``pclk`` 10 ns, ``clk_ts``
-       6.4 ns.
+     - ``clk_core`` and ``clk_phy`` 666.7 ps (DDR5-6000) or 625.0 ps
+       (DDR5-6400), ``pclk`` 10 ns, ``clk_ts`` 6.4 ns.
    * - Clock, shift mode
      - One 100 MHz test clock on all four clock pins.
    * - Setup
@@ -274,6 +275,10 @@ forwarding rather than by a stall.
 Clocking
 ========
 
+The periods and windows in this section are those of the DDR5-6000 grade. The
+DDR5-6400 grade changes only the period of ``clk_core`` and ``clk_phy``, and
+its figures are given in `Speed grades`_.
+
 .. list-table::
    :header-rows: 1
    :widths: 14 14 22 50
@@ -330,8 +335,9 @@ acknowledge that guard it. Every crossing is bounded by a maximum delay with
 clock latency ignored, with hold not checked, and with no clock groups. The
 bound is one period of the destination clock, except for the Gray timestamp
 bits and their running flag into ``clk_core``. These are bounded to half a core
-period (0.333 ns), so that their arrivals spread over less than one core cycle
-after tree skew, and two agreeing samples are never a mixture of two counts.
+period (0.333 ns at 1.5 GHz, 0.3125 ns at 1.6 GHz), so that their arrivals
+spread over less than one core cycle after tree skew, and two agreeing samples
+are never a mixture of two counts.
 
 In shift mode the test clock drives all four clock pins, ``scan_en`` is 1,
 and the reset pins are held inactive. The clock gates pass the clock through
@@ -1114,7 +1120,8 @@ the whole design at once, and no part is a hardened partition with a timing
 view of its own. Every path is therefore timed flat with extracted parasitics,
 and flat timing across a hierarchy of hardened blocks does not apply. The
 hand-off views that the integration notes describe are for the chip's top
-level, which times this block through them.
+level, which times this block through them. The windows below are given at
+1.5 GHz, and `Speed grades`_ gives them for both grades.
 
 .. list-table::
    :header-rows: 1
@@ -1180,7 +1187,9 @@ or four hold cells a bit, 220 to 290 um² in all. The port latch opens only at
 T/2, 333 ps after the launching edge, so the earliest change reaches the port
 register more than 130 ps after the required arrival, with no hold cell. Each
 latch takes 0.22 um² (DLLx1), 156 um² for the 712 bits, and the 400 um² that
-the plan held for core-to-port hold cells is free.
+the plan held for core-to-port hold cells is free. These figures are those of
+1.5 GHz. At 1.6 GHz the latch opens 312.5 ps after the launching edge and the
+``clk_phy`` edge comes at 156.25 ps (see `Speed grades`_).
 
 Hold-cell area
 --------------
@@ -1305,9 +1314,380 @@ SLVT is kept for the clock trees and for timing repair. Synthesis maps to RVT
 and LVT first, and the limit of 28% leaves room for about 25,000 SLVT cells.
 Once routed, the ECO stage puts the tree's last level, the buffers that drive
 only register, latch and SRAM clock pins, in LVT, and returns LVT and SLVT
-cells outside the clock network that keep 30 ps of setup slack at SS to RVT.
+cells outside the clock network that keep enough setup slack at SS to RVT.
 Both keep each cell's footprint, so placement and wires stand, and together
-they took 1.0 mW off the workload power (run r035).
+they took 1.0 mW off the workload power of release 1.2 (run r035), which kept
+30 ps of slack at 1.5 GHz. The recovery now keeps 15 ps at 1.6 GHz (see
+`Speed grades`_).
+
+
+Speed grades
+============
+
+One layout is signed off at two speed grades. The PLL runs ``clk_core`` at a
+quarter of the DDR5 data rate, 1.5 GHz for DDR5-6000 and 1.6 GHz for
+DDR5-6400, and ``clk_phy`` a quarter period after it. Only the period of these
+two clocks, and with it the phase of ``clk_phy``, differs between the grades.
+The port budgets in picoseconds, ``pclk``, ``clk_ts`` and the test clock, the
+uncertainties and derates, the limits on the clock trees, hold cells, SLVT,
+IR drop and routing, the latencies in cycles, the throughput, the outline and
+pins and the 27 range descriptors are the same at both. The functional
+constraints set the period once per grade (``constraints/func.sdc`` and
+``constraints/func_6400.sdc``) and share one body, in which the phase of
+``clk_phy`` and the bounds on the core side follow the period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - DDR5-6000
+     - DDR5-6400
+   * - ``clk_core`` and ``clk_phy``
+     - 1.5 GHz
+     - 1.6 GHz
+   * - Period T
+     - 666.7 ps
+     - 625.0 ps
+   * - ``clk_phy`` rising edge, T/4
+     - 166.7 ps
+     - 156.25 ps
+   * - Offset window at crossing flops, T/4 with 60 ps either way
+     - 106.7 to 226.7 ps
+     - 96.25 to 216.25 ps
+   * - Port to core, port register to C1 or R1, 0.75T
+     - 500.0 ps
+     - 468.75 ps
+   * - Core to port, C2 or R4 to port register, 1.25T
+     - 833.3 ps
+     - 781.25 ps
+   * - Core stage, T
+     - 12 to 15 gate levels
+     - 11 to 14 gate levels
+   * - Command and write-data latency, 3 cycles
+     - 2.000 ns
+     - 1.875 ns
+   * - Read latency, PHY to PHY, 5 cycles
+     - 3.333 ns
+     - 3.125 ns
+   * - ``pclk`` to ``clk_core`` and ``rst_core_n``, bound T
+     - 666.7 ps
+     - 625.0 ps
+   * - Gray timestamp bits and running flag, bound T/2
+     - 333.3 ps
+     - 312.5 ps
+   * - Constraints
+     - ``func.sdc``
+     - ``func_6400.sdc``
+
+The gate levels at 1.6 GHz are those of 1.5 GHz scaled by the time that a
+stage keeps for logic once the uncertainty (20 ps), an RVT SDFHx1's
+clock-to-output at SS (about 95 ps) and its setup (about 33 ps) are taken off,
+477 ps against 519 ps, or 0.92. The other crossings keep their bounds at both
+grades (10 ns into ``pclk`` and from ``rst_apb_n``, 6.4 ns from ``rst_ts_n``
+and on the scan hop into ``clk_ts``).
+
+Which grade binds
+-----------------
+
+Every setup window is a fraction of T, or T less a budget fixed in
+picoseconds, so each is shorter at 1.6 GHz, and setup is closed at that
+grade. Most hold checks take launch and capture on the same edge of one
+clock, the PHY ports against their minimum delay of 0 among them, and do not
+depend on the period. Two hold checks depend on it, and each has T/4 of
+margin, 10.4 ps less at 1.6 GHz:
+
+* Port to core. The port register launches at T/4, and the hold check is
+  against the ``clk_core`` edge at 0.
+* Core to port. The port latch passes the new word when it opens at T/2, and
+  the ``clk_phy`` edge at T/4 must not take it.
+
+A flop-to-flop core-to-port transfer with a setup multicycle of 2 would behave
+the other way. Its word, launched at 0, would have to arrive after T/4 plus
+about 36 ps (`Core-to-port hold`_), 203 ps at 1.5 GHz and 192 ps at 1.6 GHz,
+so the slower grade would set its hold cells. The port latches remove that
+check, and no hold check is harder at 1.5 GHz. The hold cells are therefore
+the same for both grades. The flow repairs and times three modes at once
+(func at 1.5 GHz, func_6400 at 1.6 GHz, and shift), so that the one database
+meets each grade's own constraints.
+
+Core-to-port latches
+--------------------
+
+The word from C2 or R4 reaches its latch by the opening edge at T/2, or
+borrows up to the closing edge at T, and the latch passes it to the port
+register in 0.75T. The windows and the slacks of run r006 at 1.5 GHz (release
+1.0's first routed database) are below. The slacks at 1.6 GHz are derived by
+taking off the change of each window, so they are estimates for the present
+layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 17 17
+
+   * - Check
+     - Window, 1.5 GHz
+     - Window, 1.6 GHz
+     - Slack, 1.5 GHz (r006)
+     - Slack, 1.6 GHz (derived)
+   * - C2 or R4 to latch opening, T/2, no borrowing, SS
+     - 333.3 ps
+     - 312.5 ps
+     - 78.3 ps
+     - 57.5 ps
+   * - Latch opening to port register, 0.75T, SS
+     - 500.0 ps
+     - 468.75 ps
+     - 150.1 ps
+     - 118.9 ps
+   * - Hold at the T/4 edge, T/2 - T/4 after the opening, FF
+     - 166.7 ps
+     - 156.25 ps
+     - 171.2 ps
+     - 160.8 ps
+   * - Hold at the latch's closing edge, FF
+     - same edge
+     - same edge
+     - 15.2 ps
+     - 15.2 ps
+
+The falling edge of ``clk_core`` opens the latches. A late falling edge comes
+off the latch-to-register setup and an early one off the hold at the T/4 edge,
+so at 1.6 GHz the block tolerates a falling edge about 119 ps early or late, a
+duty cycle of about 31% to 69%, against about 150 ps (28% to 72%) at 1.5 GHz.
+
+PHY ports
+---------
+
+The budgets outside the block are fixed in picoseconds, so every PHY port path
+loses the whole 41.7 ps of the shorter period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Path
+     - 1.5 GHz
+     - 1.6 GHz
+   * - Host input to port register, T - 300 ps
+     - 366.7 ps
+     - 325.0 ps
+   * - DIMM input to port register, T - 270 ps
+     - 396.7 ps
+     - 355.0 ps
+   * - Port register to host output, T - 300 ps
+     - 366.7 ps
+     - 325.0 ps
+   * - Port register to DIMM output, T - 270 ps
+     - 396.7 ps
+     - 355.0 ps
+   * - Share of T outside the block, host and DIMM side
+     - 45.0%, 40.5%
+     - 48.0%, 43.2%
+
+Each window holds the 20 ps uncertainty, up to 30 ps of port-register skew
+about the mean arrival that the budgets count from, and the register's setup
+(about 33 ps at SS) or its clock-to-output (about 90 to 105 ps at SS into 1.4
+to 2.9 fF). The inputs also carry the hold delay that their minimum input
+delay of 0 needs at FF, two or three hold cells on most of them. A hold cell
+is about twice as slow at SS as at FF (HB1xp67 31.8 and 17.3 ps into 0.72 fF,
+HB4xp67 88.1 and 45.1 ps into 1.44 fF, both at 20 ps input slew), so about 40
+to 60 ps of hold delay at FF costs about 80 to 120 ps at SS. At 1.6 GHz a host
+input then keeps about 325 - 20 - 30 - 33 - 120 = 122 ps for its wire and
+buffer, and a host output about 325 - 20 - 30 - 105 = 170 ps (estimates).
+
+SRAM access
+-----------
+
+The SRAM macros have a typical view only, which every corner takes with a
+derate of 10%. The view's access time of 218 ps becomes 240 ps at the late
+derate, and its setup and hold are 50 ps each. The SRAM clock pins lead their
+wrapper registers by 18.0 to 31.7 ps at SS and 3.7 to 18.0 ps at FF (run
+r035). The lead is tree delay, the same at both grades. It lengthens the read
+path and shortens the input path, so each window below is taken at the lead
+that is worst for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Path at SS
+     - 1.5 GHz
+     - 1.6 GHz
+   * - SRAM clock to wrapper register, T - 240 - 20 ps plus the least lead
+       (18.0 ps)
+     - 424.7 ps
+     - 383.0 ps
+   * - Channel register to SRAM input, T - 50 - 20 ps less the greatest lead
+       (31.7 ps)
+     - 565.0 ps
+     - 523.3 ps
+
+The read path carries wire and the register's setup only, so 383 ps is ample.
+The input path carries the choice between lookup, write-back, APB access and
+the clear walk, and is the one that must be watched at 1.6 GHz. The hold at
+the SRAM inputs does not depend on the period. Every figure through an SRAM
+rests on the typical-only view and is an estimate.
+
+Clock-gate enables
+------------------
+
+A clock gate stands above its leaf buffers, so its clock pin sees an edge
+earlier than the registers that launch its enable, by the gate's own delay and
+the leaf level below it. From the library at SS and 40 ps slews this is about
+70 to 95 ps. An SLVT ICGx4 takes 33 to 46 ps into 11.5 to 23 fF, an LVT leaf
+buffer such as BUFx6f 33 to 43 ps into its cluster, and the leaf wire about
+5 ps. With an enable setup of about 45 ps, the enable logic and its launching
+register get T - 65 ps less the tree below the gate, 465 to 490 ps at
+1.6 GHz, against 572 ps (T - 20 - 33) between two flops (estimates). The LVT
+leaves of the power recovery add a few picoseconds to the loss (run r035).
+
+The worst setup path of release 1.2 ends at such an enable,
+``u_sc1.u_overlay.u_wb_gate.u_icg/ENA``, with +22.2 ps at 1.5 GHz in the
+flow's timing at SS (run r035). At 1.6 GHz it has 22.2 - 41.7 = -19.5 ps, as
+measured in run r038. The clock-gate enables are the budget most at risk at
+1.6 GHz.
+
+Long port paths of subchannel 1
+-------------------------------
+
+Subchannel 1 carries its command, write and read buses round subchannel 0 in
+an L. In release 1.2's layout its command pipe stands 204.4 um from its host
+port registers and its rewrite 179.9 um from its DIMM port registers (unit
+centres, run r035). A repeated wire costs about 0.37 ps/um at SS. An LVT
+BUFx12f drives in about 22 ps plus 0.48 ps/fF at 40 ps slew, and with
+extracted M4 and M5 wire of about 18 ohm/um and 0.145 fF/um (see `Clock wire
+estimate`_) a segment of L um takes about 23 + 0.07L + 0.001L² ps, which is
+least per micron at about 150 um. The two hops therefore cost about 76 and
+67 ps, plus the spread of each bus along its half edge (estimates).
+
+Each hop is wire only, whether it lies between a port register and C1 or R1
+or between two pipeline stages. A port-to-core path at 1.6 GHz keeps about
+468.75 - 20 - 95 - 33 - 27 = 294 ps for its wire, the last term being 5% of
+the mean ``clk_phy`` and ``clk_core`` latencies at SS (257.5 and 282.5 ps), so
+these hops fit at both grades.
+
+Crossing offset
+---------------
+
+The offset at a crossing pair is the phase of ``clk_phy`` at the pins plus the
+difference of the two trees' latencies at that pair (for a port latch, the
+latency of the falling edge). The trees set that difference in picoseconds,
+the same at both grades, while the PLL moves ``clk_phy`` by a quarter of each
+grade's period. The window of 60 ps either side of T/4 therefore asks the same
+of the trees at both grades. At every pair the ``clk_phy`` latency must lie
+within 60 ps of the ``clk_core`` latency. A fixed band of 106.7 to 216.25 ps,
+where the two windows overlap, would hold only for a phase fixed in
+picoseconds. The clock check measures the offsets against T/4 of the 1.5 GHz
+constraints, and so checks the trees for both grades.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Offset
+     - 1.5 GHz
+     - 1.6 GHz
+   * - Planned lead of 20 ps at SS
+     - 146.7 ps
+     - 136.25 ps
+   * - Planned lead of 12 ps at FF
+     - 154.7 ps
+     - 144.25 ps
+   * - Release 1.2 at SS (run r035, derived at 1.6 GHz)
+     - 117.5 to 152.3 ps
+     - 107.1 to 141.9 ps
+   * - Release 1.2 at FF (run r035, derived at 1.6 GHz)
+     - 138.2 to 160.5 ps
+     - 127.8 to 150.1 ps
+
+The planned lead keeps the offset 40 ps (SS) and 48 ps (FF) above the lower
+edge of either window. Release 1.2's trees keep 10.8 ps above it at SS and
+66.2 ps below the upper edge at FF, at both grades.
+
+Baseline at 1.6 GHz
+-------------------
+
+Run r038 timed release 1.2's routed database (commit a68c35d) against the
+1.6 GHz constraints in the flow's timing at SS with extracted parasitics. The
+worst setup slack was -19.5 ps and the total -6,163 ps, on 1,082 endpoints
+(measured):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 20 28
+
+   * - Endpoints
+     - Count
+     - Worst slack
+   * - Clock-gate enables
+     - 3
+     - -19.5 ps
+   * - Rewrite and fault queue
+     - 621
+     - -12.2 ps
+   * - Cell-table hash
+     - 19
+     - -11.7 ps
+   * - APB register reads and log
+     - 157
+     - -11.6 ps
+   * - Command tracker
+     - 79
+     - -11.6 ps
+   * - Overlay
+     - 68
+     - -11.6 ps
+   * - Range match
+     - 48
+     - -10.9 ps
+   * - Other core registers
+     - 52
+     - -10.8 ps
+   * - SRAM inputs
+     - 33
+     - -10.6 ps
+   * - Port registers and core-to-port latches
+     - 1
+     - -9.4 ps
+   * - Scan outputs
+     - 1
+     - -7.3 ps
+
+Release 1.2's threshold recovery returned to RVT the LVT and SLVT cells that
+kept 30 ps of setup slack at 1.5 GHz, so most failing endpoints sit near
+30 - 41.7 = -11.7 ps at 1.6 GHz. The recovery now keeps 15 ps at 1.6 GHz, and
+synthesis aims at 1.6 GHz. The limits in picoseconds or percent stand as they
+are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - Limit
+     - Release 1.2 at 1.5 GHz (measured)
+     - At 1.6 GHz
+   * - Insertion, at most 380 ps
+     - 318.5 and 286.2 ps at SS (r035)
+     - The same, since the trees do not change.
+   * - Skew, at most 60 ps
+     - 28.5 and 14.8 ps at SS (r035)
+     - The same.
+   * - Hold and delay cells, under 7%
+     - 297.11 um², 1.97% (r035)
+     - The same hold checks, so the same need.
+   * - SLVT, at most 28%
+     - 5.92% (r035)
+     - 28% of 93,452 placed cells is 26,166, so about 20,600 more cells may
+       be SLVT.
+   * - IR drop, within 3%
+     - 1.18% on VDD, 1.00% on VSS (r036)
+     - About 1.26% and 1.07%, with every current raised in proportion to
+       the clock (estimate).
+
+Release 1.2 at 1.5 GHz signed off with setup +19.97 ps at SS and hold
++3.57 ps, 194.87 mW on the workload and 942,141 um of wire (run r036).
+
 
 Test
 ====
