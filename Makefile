@@ -35,6 +35,8 @@ final_check_case:
 # whole sign-off at the release bars, which compare the figures with that record
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 4
+# one layout, signed off at 1.5 GHz and at 1.6 GHz, one configuration after the other
+SIGNOFF_CONFIGS := potto_mfi potto_mfi_6400
 .PHONY: signoff release
 release:
 	$(MAKE) THREADS=$(THREADS) SIGNOFF_JOBS=$(SIGNOFF_JOBS) SIGNOFF_FLAGS=--release signoff
@@ -42,7 +44,9 @@ release:
 signoff:
 	@status=0; \
 	$(MAKE) THREADS=$(THREADS) final gds views || status=1; \
-	signoff run signoff/potto_mfi.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	done; \
 	$(MAKE) THREADS=$(THREADS) floorplan_check shift_sim reset_xcheck final_check abstract_check || status=1; \
 	$(MAKE) THREADS=$(THREADS) EQUIV_NETLIST=$(BUILD)/flow/final/potto_mfi.v equiv || status=1; \
 	exit $$status

@@ -6,8 +6,8 @@ foreach corner $corners(names) {
 set corners(repair) {ss ff}
 
 # timing modes: both speed grades' functional constraints and scan shift
-# Setup binds at 1.6 GHz (func_6400), and the hold of the core-to-port words at 1.5 GHz (func),
-# whose quarter-period edge comes 10.4 ps later, so the repairs hold every mode at once.
+# Setup binds at 1.6 GHz (func_6400). Each grade is repaired and timed in its own mode all the
+# same, so that the one database meets both grades' constraints as they are signed off.
 set timing_modes {func func_6400 shift}
 
 # clock tree

@@ -41,6 +41,7 @@ flow_steps() {
   # the early run reads the stitched placement with its spare cells, since the scan paths that some
   # exceptions bound exist only once the chains are stitched
   step early signoff run signoff/potto_mfi.toml --early build/flow/spares.def -j "$threads" --out "$ci_dir/early"
+  step early_6400 signoff run signoff/potto_mfi_6400.toml --early build/flow/spares.def -j "$threads" --out "$ci_dir/early_6400"
   step floorplan make THREADS="$threads" floorplan_check
   step route make THREADS="$threads" final gds
   step final make final_check
