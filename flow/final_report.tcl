@@ -15,12 +15,15 @@ read_corner_libraries $corner
 read_db $final/potto_mfi.odb
 set ::clock_tree_built 1
 
-# The hold-cell report tells the modes apart, so the func run at FF reads both and reports func.
-set both_modes [expr {$mode eq "func" && $corner eq "ff"}]
+# The hold-cell report tells a functional mode from shift, so the FF run of each speed grade reads
+# every mode and reports its own scene.
+set both_modes [expr {$mode in {func func_6400} && $corner eq "ff"}]
 set scene {}
+set scenes {}
 if {$both_modes} {
   read_modes $corner
   set scene [list -scene ${mode}_$corner]
+  set scenes [list -scenes ${mode}_$corner]
 } else {
   read_sdc constraints/$mode.sdc
 }
@@ -35,24 +38,27 @@ puts $summary [format "hold_tns_ps %.1f" [total_negative_slack -min {*}$scene]]
 close $summary
 report_checks -path_delay max {*}$scene -group_path_count 5 -fields {slew capacitance fanout} -digits 1 > $out/setup_paths.rpt
 report_checks -path_delay min {*}$scene -group_path_count 5 -fields {slew capacitance fanout} -digits 1 > $out/hold_paths.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators {*}$scenes > $out/electrical.rpt
 
-# hold cells by cause and domain pair, the SLVT share and the spare cells, whose procs fail over
-# their limits
+# hold cells by cause and domain pair at each grade, whose proc fails over the budgets
 if {$both_modes} {
   source scripts/hold_report.tcl
-  source scripts/slvt_share.tcl
-  source scripts/spare_report.tcl
   if {[info exists ::env(HOLD_BUDGET)]} {
     source $::env(HOLD_BUDGET)
   }
   set channel [open $out/hold_cells.rpt w]
   set cells [open $out/hold_cells.tsv w]
-  if {[catch {report_hold_budget $finish(hold_limit) $channel $cells $corner} message]} {
+  if {[catch {report_hold_budget $finish(hold_limit) $channel $cells $corner $mode} message]} {
     puts $channel "over: $message"
   }
   close $cells
   close $channel
+}
+
+# SLVT share and spare cells, once, since both grades share the layout
+if {$both_modes && $mode eq "func"} {
+  source scripts/slvt_share.tcl
+  source scripts/spare_report.tcl
   foreach {name command} [list slvt.rpt [list report_slvt_share $finish(slvt_limit)] spares.rpt report_spares] {
     set channel [open $out/$name w]
     if {[catch {{*}$command $channel} message]} {

@@ -92,9 +92,9 @@ proc endpoint_kind {path} {
   return other
 }
 
-# SI pins are timed in func and D pins in shift as well, because case analysis on the
-# scan enable leaves both checks in place. Where the two modes give the same slack through a cell,
-# a scan endpoint is charged to shift and any other endpoint to func.
+# SI pins are timed in the functional modes and D pins in shift as well, because case analysis on
+# the scan enable leaves both checks in place. Where the two modes give the same slack through a
+# cell, a scan endpoint is charged to shift and any other endpoint to the functional mode.
 proc hold_cause {func shift} {
   if {![dict size $func] && ![dict size $shift]} {
     return {none untimed}
@@ -148,14 +148,15 @@ proc path_text {path key} {
   return [get_full_name [dict get $path $key]]
 }
 
-# Needs both modes' scenes at the corner. Each hold cell goes to the tsv channel with its cause,
-# and the summary by domain pair and by budget row goes to the summary channel. Fails over any
-# row's budget, the total or the limit in percent of the standard-cell area.
-proc report_hold_budget {limit summary tsv {corner ff}} {
+# Needs the scenes of the functional mode (either speed grade) and of shift at the corner. Each
+# hold cell goes to the tsv channel with its cause, and the summary by domain pair and by budget
+# row goes to the summary channel. Fails over any row's budget, the total or the limit in percent
+# of the standard-cell area.
+proc report_hold_budget {limit summary tsv corner functional} {
   set scenes [lmap scene [get_scenes] {get_name $scene}]
-  foreach mode {func shift} {
+  foreach mode [list $functional shift] {
     if {"${mode}_$corner" ni $scenes} {
-      error "no scene ${mode}_$corner, so the shift and func causes cannot be told apart"
+      error "no scene ${mode}_$corner, so the shift and $functional causes cannot be told apart"
     }
   }
   set block [ord::get_db_block]
@@ -180,7 +181,7 @@ proc report_hold_budget {limit summary tsv {corner ff}} {
     foreach iterm [$inst getITerms] {
       if {[$iterm isInputSignal]} {
         set pin [sta::db_to_sta_pin $iterm]
-        set func [worst_hold_path $pin func_$corner]
+        set func [worst_hold_path $pin ${functional}_$corner]
         set shift [worst_hold_path $pin shift_$corner]
         break
       }
@@ -192,7 +193,8 @@ proc report_hold_budget {limit summary tsv {corner ff}} {
     lassign [hold_cause $func $shift] mode kind
     set row [budget_row $mode $kind]
     set cause [expr {$mode eq "none" ? {} : [set $mode]}]
-    puts $tsv [join [list [$inst getName] [$master getName] [format %.4f $area] $pair $mode $kind $row \
+    puts $tsv [join [list [$inst getName] [$master getName] [format %.4f $area] $pair \
+      [expr {$mode eq "func" ? $functional : $mode}] $kind $row \
       [slack_text $func] [slack_text $shift] [path_text $cause startpoint] [path_text $cause endpoint]] "\t"]
     add_area by_pair $pair $area
     add_area by_row $row $area
@@ -201,6 +203,8 @@ proc report_hold_budget {limit summary tsv {corner ff}} {
 
   set total_cells 0
   set total_area 0.0
+  puts $summary "hold cells of $functional against shift at $corner"
+  puts $summary ""
   puts $summary "hold cells by functional domain pair"
   puts $summary [format "%-28s %6s %10s" "launch -> capture" cells area_um2]
   foreach pair [concat [lsort [lsearch -all -inline -not [dict keys $by_pair] none]] \
