@@ -23,7 +23,9 @@ final_check_case:
 	@if FLOW_DIR=tests/cases/final_bad PENDING=/dev/null scripts/check_final.sh > $(BUILD)/final_check_case.log; then \
 	  echo "final check: passed a bad design"; exit 1; \
 	elif grep -q '^FAIL router_drc' $(BUILD)/final_check_case.log && grep -q '^FAIL final_setup_func_ss' $(BUILD)/final_check_case.log \
-	    && grep -q '^FAIL spare_cells' $(BUILD)/final_check_case.log && grep -q '^FAIL hold_budget' $(BUILD)/final_check_case.log \
+	    && grep -q '^FAIL final_setup_func_6400_ss: worst slack -' $(BUILD)/final_check_case.log \
+	    && grep -q '^FAIL spare_cells' $(BUILD)/final_check_case.log && grep -q '^FAIL hold_budget_func: over: ' $(BUILD)/final_check_case.log \
+	    && grep -q '^FAIL hold_budget_func_6400: rows over their budget: clk_core to clk_phy' $(BUILD)/final_check_case.log \
 	    && grep -q '^FAIL electrical_func_ss: 5 pins' $(BUILD)/final_check_case.log \
 	    && grep -q '^FAIL release_hold_area' $(BUILD)/final_check_case.log; then \
 	  echo "final check: failed on the bad design as it must"; \

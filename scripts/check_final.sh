@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# the routed design has no router violation and no negative slack at any corner of either mode,
-# unless signoff/pending lists the item under its key
+# the routed design has no router violation and no negative slack at any corner of any mode, both
+# speed grades included, unless signoff/pending lists the item under its key
 set -u
 flow=${FLOW_DIR:-build/flow}
 pending=${PENDING:-signoff/pending}
@@ -36,8 +36,8 @@ else
   judge router_drc "$([ "$count" -eq 0 ] && echo yes || echo no)" "$count violations after detailed routing"
 fi
 
-# slack per mode and corner
-for mode in func shift; do
+# slack per mode and corner, both speed grades and shift
+for mode in func func_6400 shift; do
   for corner in ss tt ff; do
     summary=$flow/final/reports/${mode}_$corner/summary.rpt
     for kind in setup hold; do
@@ -56,8 +56,8 @@ for mode in func shift; do
   done
 done
 
-# slew, capacitance and fanout limits at every corner of both modes
-for mode in func shift; do
+# slew, capacitance and fanout limits at every corner of every mode
+for mode in func func_6400 shift; do
   for corner in ss tt ff; do
     report=$flow/final/reports/${mode}_$corner/electrical.rpt
     key=electrical_${mode}_$corner
@@ -71,27 +71,47 @@ for mode in func shift; do
   done
 done
 
-# hold cells against each budget row and the share of the cell area
-holds=$flow/final/reports/func_ff/hold_cells.rpt
-if [ ! -f "$holds" ]; then
-  judge hold_budget no "no report at $holds"
-else
+# hold cells of each grade against each budget row and the share of the cell area
+# The rows are compared here as well as by the report's own over line, and a report without its
+# rows or of another mode fails.
+for grade in func func_6400; do
+  holds=$flow/final/reports/${grade}_ff/hold_cells.rpt
+  key=hold_budget_$grade
+  if [ ! -f "$holds" ]; then
+    judge "$key" no "no report at $holds"
+    continue
+  fi
   share=$(awk '$1 == "hold_area_pct" { print $2 }' "$holds")
   area=$(awk '$1 == "hold_area_um2" { print $2 }' "$holds")
-  if ! [[ "$share" =~ ^[0-9.]+$ && "$area" =~ ^[0-9.]+$ ]]; then
-    judge hold_budget no "no hold_area_pct or hold_area_um2 figure in $holds"
+  rows=$(awk '/^hold cells by budget row/ { inside = 1; next } /^$/ { inside = 0 }
+    inside && $(NF - 2) ~ /^[0-9]+$/ && $(NF - 1) ~ /^[0-9.]+$/ && $NF ~ /^[0-9.]+$/ { print }' "$holds")
+  over_rows=$(echo "$rows" | awk 'NF && $(NF - 1) > $NF {
+    name = $1; for (i = 2; i <= NF - 3; i++) name = name " " $i
+    printf "%s%s %s um2 over %s", (count++ ? "; " : ""), name, $(NF - 1), $NF }')
+  if ! head -n 1 "$holds" | grep -q "^hold cells of $grade against shift"; then
+    judge "$key" no "$holds is not the hold-cell report of $grade"
+  elif ! [[ "$share" =~ ^[0-9.]+$ && "$area" =~ ^[0-9.]+$ ]]; then
+    judge "$key" no "no hold_area_pct or hold_area_um2 figure in $holds"
+  elif [ "$(echo "$rows" | grep -c .)" -lt 6 ] || ! echo "$rows" | grep -q '^total '; then
+    judge "$key" no "the five budget rows and their total are not all in $holds"
   elif grep -q '^over:' "$holds"; then
-    judge hold_budget no "$(grep '^over:' "$holds" | cut -c1-200)"
+    judge "$key" no "$(grep '^over:' "$holds" | cut -c1-200)"
+  elif [ -n "$over_rows" ]; then
+    judge "$key" no "rows over their budget: $over_rows"
   else
-    judge hold_budget yes "$area um2 of hold cells, $share% of the cell area, every row within its budget"
+    judge "$key" yes "$area um2 of hold cells, $share% of the cell area, every row within its budget"
   fi
-  # release 1.2 holds no more hold and delay cells than release 1.1, whose layout had 274.79 um2
-  if [[ "$area" =~ ^[0-9.]+$ ]]; then
-    judge release_hold_area "$(awk -v area="$area" 'BEGIN { print (area <= 274.79) ? "yes" : "no" }')" \
-      "$area um2 of hold and delay cells against 274.79 um2 in release 1.1"
-  else
-    judge release_hold_area no "no hold_area_um2 figure in $holds"
-  fi
+done
+
+# release 1.2 holds no more hold and delay cells than release 1.1, whose layout had 274.79 um2;
+# both grades count the same cells
+holds=$flow/final/reports/func_ff/hold_cells.rpt
+area=$( [ -f "$holds" ] && awk '$1 == "hold_area_um2" { print $2 }' "$holds")
+if [[ "$area" =~ ^[0-9.]+$ ]]; then
+  judge release_hold_area "$(awk -v area="$area" 'BEGIN { print (area <= 274.79) ? "yes" : "no" }')" \
+    "$area um2 of hold and delay cells against 274.79 um2 in release 1.1"
+else
+  judge release_hold_area no "no hold_area_um2 figure in $holds"
 fi
 
 # spare cells, all placed, tied and open
