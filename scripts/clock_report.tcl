@@ -151,6 +151,13 @@ proc report_clock_tree {limits {channel stdout}} {
   # offsets at the crossing pairs
   set period [get_property [get_clocks clk_core] period]
   set phase [expr {[clock_edge clk_phy] - [clock_edge clk_core]}]
+  set centre [dict get $limits offset]
+  set window [dict get $limits offset_window]
+  puts $channel [format "clk_core period_ps %.2f" $period]
+  puts $channel [format "clk_phy phase_ps %.3f" $phase]
+  if {abs($phase - $centre) > 0.01} {
+    lappend failures [format "clk_phy edge %.3f ps after clk_core, not at the window centre %.3f" $phase $centre]
+  }
   set offsets {}
   foreach pair [crossing_pairs] {
     lassign $pair core phy
@@ -171,10 +178,9 @@ proc report_clock_tree {limits {channel stdout}} {
   puts $channel [format "crossing offset_mean_ps %.1f" $mean]
   puts $channel [format "crossing offset_max_ps %.1f" $high]
   puts $channel [format "crossing phy_lead_ps %.1f" [expr {$phase - $mean}]]
-  set centre [dict get $limits offset]
-  set window [dict get $limits offset_window]
+  puts $channel [format "crossing window_ps %.3f to %.3f" [expr {$centre - $window}] [expr {$centre + $window}]]
   if {$low < $centre - $window || $high > $centre + $window} {
-    lappend failures [format "crossing offsets %.1f to %.1f ps, outside %.1f +- %.1f" $low $high $centre $window]
+    lappend failures [format "crossing offsets %.1f to %.1f ps, outside %.3f to %.3f" $low $high [expr {$centre - $window}] [expr {$centre + $window}]]
   }
 
   # SRAM clocks against their wrapper registers
