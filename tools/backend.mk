@@ -18,15 +18,16 @@ final: $(FINAL_DIR)/potto_mfi.odb $(CLOCK_DIR)/final.done $(FINAL_DIR)/reports/d
 views: $(VIEW_DIR)/done
 gds: $(FINAL_DIR)/potto_mfi.gds
 
-# one clock check a corner; the stage's database stays when a check fails
+# one clock check a speed grade and corner; the stage's database stays when a check fails
+GRADES := func func_6400
 define clock_checks
 @mkdir -p $(CLOCK_DIR)
-@failed=0; for corner in $(CORNER_NAMES); do \
-  CORNER=$$corner CLOCK_DB=$(2) CLOCK_REPORT=$(CLOCK_DIR)/$(1)_$$corner.rpt $(3) \
-    /usr/bin/time -f '%e s, %M kB' -o $(LOGS)/clock_$(1)_$$corner.time \
-    $(LAYOUT) flow/clock_check.tcl > $(LOGS)/clock_$(1)_$$corner.log 2>&1 \
-    || { echo "clock check $(1) at $$corner failed, see $(CLOCK_DIR)/$(1)_$$corner.rpt"; failed=1; }; \
-done; exit $$failed
+@failed=0; for grade in $(GRADES); do for corner in $(CORNER_NAMES); do \
+  GRADE=$$grade CORNER=$$corner CLOCK_DB=$(2) CLOCK_REPORT=$(CLOCK_DIR)/$(1)_$${grade}_$$corner.rpt $(3) \
+    /usr/bin/time -f '%e s, %M kB' -o $(LOGS)/clock_$(1)_$${grade}_$$corner.time \
+    $(LAYOUT) flow/clock_check.tcl > $(LOGS)/clock_$(1)_$${grade}_$$corner.log 2>&1 \
+    || { echo "clock check $(1) of $$grade at $$corner failed, see $(CLOCK_DIR)/$(1)_$${grade}_$$corner.rpt"; failed=1; }; \
+done; done; exit $$failed
 @touch $@
 endef
 
@@ -118,15 +119,21 @@ $(FINAL_DIR)/potto_mfi.gds: $(FINAL_DIR)/potto_mfi.odb flow/gds.py
 	$(call TIMED,gds) $(KLAYOUT_PYTHON) flow/gds.py --def $(FINAL_DIR)/potto_mfi.def \
 	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt $(GDS_ARGS) --output $@ > $(LOGS)/gds.log 2>&1
 
-# the clock check must fail on limits below the measured tree
+# the clock check must fail at each grade on limits below the measured tree, and on a window
+# centre that is not the grade's quarter period
 clock_case: $(FLOW_DIR)/cts.odb
 	@mkdir -p $(CLOCK_DIR)/case
-	@if CORNER=ss CLOCK_DB=$(FLOW_DIR)/cts.odb CLOCK_REPORT=$(CLOCK_DIR)/case/tight.rpt \
-	    CLOCK_LIMITS=tests/cases/clock_tight_limits.tcl $(LAYOUT) flow/clock_check.tcl > $(CLOCK_DIR)/case/tight.log 2>&1; then \
-	  echo "clock check: passed limits below the tree"; exit 1; \
-	elif ! grep -q '^over: ' $(CLOCK_DIR)/case/tight.rpt; then \
-	  echo "clock check: did not run, see $(CLOCK_DIR)/case/tight.log"; exit 1; \
-	else echo "clock check: failed on the tight limits as it must"; fi
+	@for run in func:clock_tight_limits:'crossing offsets' func_6400:clock_tight_limits:'crossing offsets' \
+	    func_6400:clock_wrong_centre:'clk_phy edge 156.250 ps after clk_core, not at the window centre'; do \
+	  grade=$${run%%:*}; rest=$${run#*:}; limits=$${rest%%:*}; failure=$${rest#*:}; \
+	  report=$(CLOCK_DIR)/case/$${limits}_$$grade.rpt; \
+	  if GRADE=$$grade CORNER=ss CLOCK_DB=$(FLOW_DIR)/cts.odb CLOCK_REPORT=$$report CLOCK_LIMITS=tests/cases/$$limits.tcl \
+	      $(LAYOUT) flow/clock_check.tcl > $${report%.rpt}.log 2>&1; then \
+	    echo "clock check of $$grade: passed $$limits"; exit 1; \
+	  elif ! grep -q "^over: $$failure" $$report; then \
+	    echo "clock check of $$grade: did not run or missed the failure, see $${report%.rpt}.log"; exit 1; \
+	  else echo "clock check of $$grade: failed on $$limits as it must"; fi; \
+	done
 
 # the hold-cell check must fail on budgets below the layout's hold cells
 hold_case: $(FINAL_DIR)/potto_mfi.odb
