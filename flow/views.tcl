@@ -7,6 +7,7 @@ set out $flow_dir/views
 set work $flow_dir/views_work
 file mkdir $out $work
 set corner $::env(CORNER)
+set grade $::env(GRADE)
 
 # The writer's own first line gives way to one that names the make target, since committed copies
 # of the text views are compared with fresh ones.
@@ -22,27 +23,44 @@ proc name_target {path open close} {
   close $channel
 }
 
+# A grade's file sets its period and sources the shared body, so the copy takes the body in place
+# of that line.
+proc copy_model_constraints {path channel} {
+  set source [open $path]
+  set text [string map [list "\\\n" " "] [read $source]]
+  close $source
+  foreach line [split $text \n] {
+    if {[regexp {^\s*set_driving_cell\y} $line]} {
+      continue
+    }
+    if {[regexp {^\s*source\y.*\y(\w+\.sdc)\W*$} $line -> name]} {
+      copy_model_constraints [file join [file dirname $path] $name] $channel
+      continue
+    }
+    puts $channel $line
+  }
+}
+
 read_corner_libraries $corner
 read_db $final/potto_mfi.odb
 set ::clock_tree_built 1
 source $platform/setRC.tcl
 
-# Timing model of one corner, in a session of its own. The constraints drop the board's driving
-# cell, whose delay the model would otherwise count into every arc from a clock port.
-set source [open constraints/func.sdc]
-set model_sdc $work/func_model_$corner.sdc
+# Timing model of one speed grade at one corner, in a session of its own. The constraints drop the
+# board's driving cell, whose delay the model would otherwise count into every arc from a clock
+# port.
+set model_sdc $work/${grade}_model_$corner.sdc
 set copy [open $model_sdc w]
-foreach line [split [read $source] \n] {
-  if {![regexp {^\s*set_driving_cell\y} $line]} {
-    puts $copy $line
-  }
-}
-close $source
+copy_model_constraints constraints/$grade.sdc $copy
 close $copy
 read_sdc $model_sdc
+if {[llength [get_clocks -quiet {clk_core clk_phy}]] != 2} {
+  error "$model_sdc does not create clk_core and clk_phy"
+}
 read_spef $final/potto_mfi.spef
-write_timing_model -library_name potto_mfi_$corner -cell_name potto_mfi $out/potto_mfi_$corner.lib
-name_target $out/potto_mfi_$corner.lib "/*" " */"
+set model [dict get {func potto_mfi func_6400 potto_mfi_6400} $grade]
+write_timing_model -library_name ${model}_$corner -cell_name potto_mfi $out/${model}_$corner.lib
+name_target $out/${model}_$corner.lib "/*" " */"
 
 # The kit has one set of extraction rules, so every corner's parasitics are the same extraction.
 file delete $out/potto_mfi_$corner.spef
@@ -59,8 +77,8 @@ if {$::env(LAYOUT_VIEWS)} {
     file link -hard $out/$file $final/$file
   }
 
-  # both modes' constraints as they stand behind the tree
-  foreach mode {func shift} {
+  # every mode's constraints as they stand behind the tree
+  foreach mode $timing_modes {
     set_mode $mode
     read_sdc -mode $mode constraints/$mode.sdc
     write_sdc -mode $mode $out/potto_mfi_$mode.sdc
