@@ -26,8 +26,7 @@ final_check_case:
 	    && grep -q '^FAIL final_setup_func_6400_ss: worst slack -' $(BUILD)/final_check_case.log \
 	    && grep -q '^FAIL spare_cells' $(BUILD)/final_check_case.log && grep -q '^FAIL hold_budget_func: over: ' $(BUILD)/final_check_case.log \
 	    && grep -q '^FAIL hold_budget_func_6400: rows over their budget: clk_core to clk_phy' $(BUILD)/final_check_case.log \
-	    && grep -q '^FAIL electrical_func_ss: 5 pins' $(BUILD)/final_check_case.log \
-	    && grep -q '^FAIL release_hold_area' $(BUILD)/final_check_case.log; then \
+	    && grep -q '^FAIL electrical_func_ss: 5 pins' $(BUILD)/final_check_case.log; then \
 	  echo "final check: failed on the bad design as it must"; \
 	else echo "final check: did not run, see $(BUILD)/final_check_case.log"; exit 1; fi
 

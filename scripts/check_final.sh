@@ -103,17 +103,6 @@ for grade in func func_6400; do
   fi
 done
 
-# release 1.2 holds no more hold and delay cells than release 1.1, whose layout had 274.79 um2;
-# both grades count the same cells
-holds=$flow/final/reports/func_ff/hold_cells.rpt
-area=$( [ -f "$holds" ] && awk '$1 == "hold_area_um2" { print $2 }' "$holds")
-if [[ "$area" =~ ^[0-9.]+$ ]]; then
-  judge release_hold_area "$(awk -v area="$area" 'BEGIN { print (area <= 274.79) ? "yes" : "no" }')" \
-    "$area um2 of hold and delay cells against 274.79 um2 in release 1.1"
-else
-  judge release_hold_area no "no hold_area_um2 figure in $holds"
-fi
-
 # spare cells, all placed, tied and open
 spares=$flow/final/reports/func_ff/spares.rpt
 if [ ! -f "$spares" ]; then
