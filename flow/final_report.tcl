@@ -38,6 +38,10 @@ puts $summary [format "hold_tns_ps %.1f" [total_negative_slack -min {*}$scene]]
 close $summary
 report_checks -path_delay max {*}$scene -group_path_count 5 -fields {slew capacitance fanout} -digits 1 > $out/setup_paths.rpt
 report_checks -path_delay min {*}$scene -group_path_count 5 -fields {slew capacitance fanout} -digits 1 > $out/hold_paths.rpt
+source scripts/failing_groups.tcl
+set channel [open $out/setup_classes.rpt w]
+report_failing_classes 100000 0.0 $channel
+close $channel
 report_check_types -max_slew -max_capacitance -max_fanout -violators {*}$scenes > $out/electrical.rpt
 
 # hold cells by cause and domain pair at each grade, whose proc fails over the budgets
