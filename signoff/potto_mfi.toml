@@ -9,6 +9,10 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# the workload at the grade's clock
+[power]
+workload = "test=workload"
+
 # release 1.3 against the sign-off record of release 1.2 (run r036)
 [[goal]]
 figure = "power_mw"

@@ -9,6 +9,10 @@ sdc = ["constraints/func_6400.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# the workload at the grade's clock
+[power]
+workload = "test=workload +period_ns=0.625"
+
 # release 1.3
 [[goal]]
 figure = "power_mw"

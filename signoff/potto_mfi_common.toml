@@ -53,9 +53,6 @@ scheme = "reset"
 from = ["rst_core_n", "rst_apb_n", "rst_ts_n"]
 reason = "each reset enters through its own two-flop reset synchronizer per clock domain"
 
-[power]
-workload = "test=workload"
-
 [[allow]]
 what = "latch"
 names = ["u_sc*.u_dimm.u_command_latch.*", "u_sc*.u_host.u_read_latch.*"]
