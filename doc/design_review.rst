@@ -935,3 +935,66 @@ clock tree's reach round the SRAMs, the spare cells and the scan chains.
      - Those figures are measured again on the new layout.
      - runs r031 and r032
 
+
+
+Review of the speed grades
+==========================
+
+The plan for a second speed grade (specification, Speed grades, and the
+integration notes) was reviewed against the requirements, the original plan
+and the specification only. The review recomputed every window of both grades,
+the library and SRAM figures that the budgets use, the port-to-core and
+core-to-port hold at the quarter-period edge, the port paths and sc1's long
+wires, the SRAM access paths with their leads, the asynchronous bounds, the
+reset release between ``clk_core`` and ``clk_phy``, the hold-cell budget per
+domain pair and the counts in cycles (lookup depth, queue depth, read-latency
+phases, column spacing, clear walk). It found them sound at both grades, and
+found the three faults below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The integration notes left the chip 1.82% of VDD drop, against the
+       block's 1.18% at 1.5 GHz, while the specification designs the block's
+       grid for 2% and leaves 1% to the levels above. At 1.6 GHz the block
+       draws more, about 1.26% by scaling, and a chip built to 1.82% would
+       reach about 3.08%. The block's power at 1.6 GHz was not given.
+     - serious
+     - The split is stated once, 2% for the block and 1% for the chip, in
+       both documents. The integration notes give the block's drop and power
+       at both grades from the sign-off of each grade on one layout.
+     - sign-off ``power`` and ``ir`` in both configurations (runs r040 and
+       r041)
+   * - S2
+     - A duty-cycle error of ``clk_core`` moves the offset at the port latches
+       picosecond for picosecond, as a static phase error does. With release
+       1.2's offsets, 10.8 ps above the window at SS, the notes' accepted duty
+       of 31% to 69% at 1.6 GHz lets the offset leave its window (at 53% duty
+       the falling edge is 18.75 ps late, and the offset falls to 88.3 ps,
+       under 96.25 ps). The accepted range also came from release 1.0's run
+       r006.
+     - minor
+     - The integration notes give the PLL one limit for the phase of
+       ``clk_phy`` and the falling edge of ``clk_core`` together, taken from
+       the present layout's offsets at both grades, and keep the timing
+       margins of the latches apart from it.
+     - project's clock check per grade at SS, TT and FF (run r039)
+   * - S3
+     - Release 1.2's worst path at 1.6 GHz was the enable of sc1's overlay
+       write-back clock gate (-19.5 ps in run r038), which loses the tree
+       below its gate. Synthesis times it with ideal clocks and sees about
+       560 ps, so aiming synthesis at 1.6 GHz alone does not reach it, and
+       the threshold recovery never slowed it.
+     - minor
+     - Every repair stage behind the tree times both grades, so the enable
+       is repaired with the tree in place at 1.6 GHz. Held until then as a
+       reason for an RTL change at the cause if the flow cannot close it.
+     - final reports by class (``setup_classes.rpt``) and sign-off ``slack``
+       at 1.6 GHz (runs r039 and r041)

@@ -196,10 +196,15 @@ clocks should have 50% duty, and the duty cycle that the block accepts at
 each grade is given in `Constraints and modes`_.
 
 The block is timed at the exact quarter period. A static phase error between
-the pins moves every crossing offset by the same amount. The block's trees put
-the offsets at T/4 less 14.4 to 49.2 ps at SS and T/4 less 6.2 to 28.5 ps at
-FF (run r035), the same at both grades, so the offsets leave their window when
-``clk_phy`` is more than 10.8 ps early or more than 66.2 ps late at the pins.
+the pins moves every crossing offset by the same amount, and at the 712 port
+latches a late falling edge of ``clk_core`` moves it the other way by as much,
+since the falling edge opens them. The block's trees put the offsets at T/4
+less 12.2 to 39.4 ps at SS and T/4 less 2.9 to 22.1 ps at FF (run r039), the
+same at both grades. The offsets therefore stay in their window while the
+phase of ``clk_phy``, less any delay of the falling edge of ``clk_core``, lies
+between 20.6 ps early and 62.9 ps late at the pins, at either grade. At 50%
+duty this is a limit on the phase alone, and every 1% of duty away from 50%
+takes 6.7 ps (1.5 GHz) or 6.3 ps (1.6 GHz) of it.
 Inside those figures an error still comes off the timing margins, so an
 expected error must be given back as a changed waveform, as above.
 
@@ -381,11 +386,10 @@ The block is timed in all three modes, for setup at SS and for hold at SS, TT
 and FF. Each grade is signed off with its own functional mode and the shift
 mode. The chip's constraints should use the block's Liberty views with the
 same waveforms. The falling edge of ``clk_core`` matters: it opens the 712
-port latches. The constraints assume 50% duty; in run r006 the block kept its
-setup and hold with the falling edge up to about 150 ps early or late (a duty
-cycle of about 28% to 72%). At 1.6 GHz the same margins, less the shorter
-windows, give about 119 ps (31% to 69%). The PLL's duty cycle should stay well
-inside that.
+port latches. The constraints assume 50% duty. The latches' own setup and
+hold leave the falling edge far more room than the crossing offset does, so
+the duty cycle is bound by the offset limit given with the clocks in
+`Clocks`_, about 41% to 53% with no phase error.
 
 In the committed SDC of each mode, every clocked port is timed against the
 clock pin of one register inside the block for each clock, named with

@@ -1578,8 +1578,8 @@ grade's period. The window of 60 ps either side of T/4 therefore asks the same
 of the trees at both grades. At every pair the ``clk_phy`` latency must lie
 within 60 ps of the ``clk_core`` latency. A fixed band of 106.7 to 216.25 ps,
 where the two windows overlap, would hold only for a phase fixed in
-picoseconds. The clock check measures the offsets against T/4 of the 1.5 GHz
-constraints, and so checks the trees for both grades.
+picoseconds. The clock check measures the offsets of each grade under that
+grade's own constraints and holds them to its own window.
 
 .. list-table::
    :header-rows: 1
@@ -1600,10 +1600,18 @@ constraints, and so checks the trees for both grades.
    * - Release 1.2 at FF (run r035, derived at 1.6 GHz)
      - 138.2 to 160.5 ps
      - 127.8 to 150.1 ps
+   * - Release 1.3 at SS (run r039, measured)
+     - 127.3 to 154.5 ps
+     - 116.9 to 144.1 ps
+   * - Release 1.3 at FF (run r039, measured)
+     - 144.6 to 163.8 ps
+     - 134.2 to 153.4 ps
 
 The planned lead keeps the offset 40 ps (SS) and 48 ps (FF) above the lower
-edge of either window. Release 1.2's trees keep 10.8 ps above it at SS and
-66.2 ps below the upper edge at FF, at both grades.
+edge of either window. Release 1.2's trees kept 10.8 ps above it at SS and
+66.2 ps below the upper edge at FF, at both grades, and release 1.3's keep
+20.6 ps and 62.9 ps. Release 1.3's offsets also lie inside the band of 106.7
+to 216.25 ps at both grades.
 
 Baseline at 1.6 GHz
 -------------------
