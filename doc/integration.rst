@@ -434,16 +434,33 @@ Power
 VDD and VSS are on the block's M8 and M9 mesh. The chip must feed both rails at
 bump sites on a 50 um grid over the block, alternating VDD and VSS, or more
 densely. The sign-off takes its feed points at those sites, each as wide as
-the straps under a 16 um pad. On the sustained workload at 1.5 GHz the block
-draws 194.9 mW, of which 147.1 mW is its 18 SRAMs (sign-off run r036). The SRAM figure
-rests on typical-only views and is an estimate.
+the straps under a 16 um pad. On the sustained workload the block draws the
+power below, most of it in its 18 SRAMs. The SRAM figure rests on
+typical-only views and is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure (sign-off, workload)
+     - DDR5-6000, 1.5 GHz (r040)
+     - DDR5-6400, 1.6 GHz (r041)
+   * - Block power
+     - 194.49 mW
+     - 202.50 mW
+   * - of which SRAMs
+     - 147.10 mW
+     - 151.99 mW
+   * - Static drop in the block, VDD and VSS
+     - 1.00% and 1.00%
+     - 1.05% VDD, 1.07% VSS
 
 The IR-drop limit of 3% per rail is shared between the levels, since their
-drops add. The block's own static drop, from its feed points to its cell
-rails with each SRAM counted at 4 mW more, is 1.18% on VDD and 1.00% on
-VSS (sign-off run r036). The chip's grid and package, from the supply to those feed
-points, must stay within the rest of the 3%, 1.82% on VDD, or within what the
-chip's own limit leaves after the block's share.
+drops add. The block's grid is designed for at most 2% from its feed points
+to its cell rails, with each SRAM counted at 4 mW more, and the chip's grid
+and package, from the supply to those feed points, must stay within the other
+1% at both grades. The block's own drop is well inside its 2% at either
+grade.
 
 
 Scan

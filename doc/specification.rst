@@ -1696,6 +1696,49 @@ are:
 Release 1.2 at 1.5 GHz signed off with setup +19.97 ps at SS and hold
 +3.57 ps, 194.87 mW on the workload and 942,141 um of wire (run r036).
 
+Layout at both grades
+---------------------
+
+Synthesis and placement now read the 1.6 GHz constraints, and every repair
+behind the tree times the functional mode of each grade and shift together.
+The threshold recovery keeps 15 ps of setup slack at 1.6 GHz. No RTL change
+was needed. The one database gives (runs r039 to r041, measured):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - 1.5 GHz
+     - 1.6 GHz
+   * - Setup slack at SS, flow
+     - +46.4 ps
+     - +15.0 ps
+   * - Setup slack, sign-off
+     - +41.1 ps
+     - +9.8 ps
+   * - Hold slack, sign-off, worst of every mode and corner
+     - +6.3 ps
+     - +6.3 ps
+   * - Workload power, sign-off
+     - 194.49 mW
+     - 202.50 mW
+   * - Static IR drop, VDD and VSS, sign-off
+     - 1.00%, 1.00%
+     - 1.05% VDD, 1.07% VSS
+   * - Crossing offsets, SS to FF
+     - 127.3 to 163.8 ps
+     - 116.9 to 153.4 ps
+   * - Hold and delay cells
+     - 289.88 um², 1.93%
+     - 289.88 um², 1.93%
+   * - SLVT cells
+     - 6.55%
+     - 6.55%
+
+The clock-gate enables meet 1.6 GHz in this layout: the setup class report
+of every mode and corner lists no failing endpoint (run r039).
+
 
 Test
 ====

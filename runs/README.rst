@@ -427,3 +427,48 @@ that decided something are beside this table.
      - 93,452
      - 15,064
      - `r037 <r037_release.rst>`_
+   * - r038
+     - a68c35d timed at 465e57b
+     - release 1.2's database against the 1.6 GHz constraints, sign-off timing only, SIGNOFF FAIL
+       on setup
+     - -12.1 at 1.6 GHz (sign-off), -19.5 (flow)
+     - -637 (sign-off), -6,163 (flow)
+     - +3.6 (sign-off, shift SS)
+     - 0
+     - 0
+     - 93,452
+     - 15,064
+     - `r038 <r038_baseline_1600.rst>`_
+   * - r039
+     - 64a6280, c9e2e04
+     - final, synthesis, placement and repairs aimed at 1.6 GHz
+     - +15.0 at 1.6 GHz, +46.4 at 1.5 GHz
+     - 0
+     - +0.9 (shift FF)
+     - 0
+     - 0
+     - 92,268
+     - 15,040
+     - `r039 <r039_layout_1600.rst>`_
+   * - r040
+     - c9e2e04, views 3ea7179
+     - whole sign-off at 1.5 GHz with the record, SIGNOFF PASS, every goal met
+     - +41.1 (sign-off)
+     - 0
+     - +6.3 (sign-off, func FF)
+     - 0
+     - 0
+     - 92,268
+     - 15,040
+     - `r040 <r040_signoff_1500.rst>`_
+   * - r041
+     - c9e2e04 with 4ef7762, views 3ea7179
+     - whole sign-off at 1.6 GHz with the record, SIGNOFF PASS, every goal met
+     - +9.8 at 1.6 GHz (sign-off)
+     - 0
+     - +6.3 (sign-off, func FF)
+     - 0
+     - 0
+     - 92,268
+     - 15,040
+     - `r041 <r041_signoff_1600.rst>`_

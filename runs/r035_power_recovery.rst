@@ -6,7 +6,7 @@ stage on (the ECO settings are read by every back-end stage), then ``signoff run
 signoff/potto_mfi.toml --only power,goals`` on the GDS. This is the database that the sign-off
 run r036 signs off.
 
-.. image:: layout.png
+.. image:: layout_release_1.2.png
 
 Release 1.1's layout, drawn the same way from its ECO database:
 
