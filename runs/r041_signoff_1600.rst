@@ -26,7 +26,9 @@ figure (sign-off)                         r040, 1.5 GHz    r041, 1.6 GHz
 ========================================= ================ ================
 setup slack, worst of SS, TT, FF          +41.1 ps         +9.8 ps (func SS)
 hold slack, worst                         +6.3 ps          +6.3 ps (func FF)
-worst setup path                          sc1 host write data, port register to C1 (both)
+worst setup path                          sc1 host write   the same path
+                                          data, port
+                                          register to C1
 power on the workload                     194.49 mW        202.50 mW
 of which SRAMs, clock, leakage            147.1, 13.7,     152.0, 14.7,
                                           2.5 mW           2.5 mW
