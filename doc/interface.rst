@@ -35,7 +35,7 @@ the table, N stands for the subchannel number, 0 or 1.
      - in
      - 1
      -
-     - Core clock, 1.5 GHz.
+     - Core clock, 1.5 GHz (DDR5-6000) or 1.6 GHz (DDR5-6400).
    * - ``clk_phy``
      - in
      - 1
@@ -189,11 +189,14 @@ of ``clk_phy``. The APB ports are sampled at ``pclk`` and ``ts_sync`` at
 Clocks, phases and latencies
 ============================
 
-``clk_core`` runs at 1.5 GHz, so T = 666.7 ps. ``clk_phy`` comes from the same
-PLL and rises T/4 (166.7 ps) after ``clk_core`` at the pins. ``pclk`` and
-``clk_ts`` are asynchronous to the core and to each other.
+``clk_core`` runs at a quarter of the DDR5 data rate, 1.5 GHz for DDR5-6000
+(T = 666.7 ps) and 1.6 GHz for DDR5-6400 (T = 625 ps). ``clk_phy`` comes from
+the same PLL and rises T/4 (166.7 or 156.25 ps) after ``clk_core`` at the
+pins. ``pclk`` and ``clk_ts`` are asynchronous to the core and to each other.
+Everything below is counted in cycles and phases, the same at both grades.
 
-The PHY interfaces run at a 1:2 ratio with a DRAM clock of 3 GHz. A core cycle
+The PHY interfaces run at a 1:2 ratio with a DRAM clock of twice the core
+clock, 3.0 or 3.2 GHz. A core cycle
 holds two DFI phases. Each phase carries one command slot and two data beats.
 Phases are numbered 2k + p for phase p of core cycle k, counted at the port
 registers. A BL16 burst covers eight consecutive phases. These span four core

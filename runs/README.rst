@@ -472,3 +472,14 @@ that decided something are beside this table.
      - 92,268
      - 15,040
      - `r041 <r041_signoff_1600.rst>`_
+   * - r042
+     - 8b4c015
+     - release run from a fresh clone, SIGNOFF PASS at the release bars in both configurations
+     - +41.1 at 1.5 GHz, +9.8 at 1.6 GHz (sign-off)
+     - 0
+     - +6.3 (sign-off, func FF)
+     - 0
+     - 0
+     - 92,268
+     - 15,040
+     - `r042 <r042_release.rst>`_

@@ -13,7 +13,7 @@ for DDR5-6000 and 1.6 GHz for DDR5-6400.
 
 | release | commit | run records | rebuilt by |
 |---|---|---|---|
-| 1.3 | the commit that records r041 (`v1.3` once its release run passes) | r038 (release 1.2 at 1.6 GHz), r039 (layout), r040 and r041 (whole sign-off of each grade with the record), r042 (release run of that commit) | `make THREADS=8 SIGNOFF_JOBS=8 release` at that commit |
+| 1.3 | 8b4c015 | r038 (release 1.2 at 1.6 GHz), r039 (layout), r040 and r041 (whole sign-off of each grade with the record), r042 (release run of that commit) | `make THREADS=8 SIGNOFF_JOBS=8 release` at that commit |
 | 1.2 | a68c35d | r034 and r035 (layout), r036 (whole sign-off with the record), r037 (release run of that commit) | `make THREADS=8 SIGNOFF_JOBS=7 release` at that commit |
 | 1.1 | f890b90 | r023 (the ECO on the 1.0 database), r024 (its whole sign-off with the record), r025 (release run) | the same command at that commit, which builds 1.0 and the ECO on it |
 | 1.0 | ddaa6c8 | r019 (whole sign-off with the record), r021 (release run) | `make THREADS=8 release` at that commit |
@@ -24,8 +24,9 @@ in a fresh clone with an empty build folder; main no longer builds their databas
 
 ## Status
 
-Release 1.3 passed its whole sign-off at both grades (r040, r041). Its release run, at the
-sign-off's release bars from a fresh clone of the commit that records r041, is r042.
+Release 1.3 (8b4c015, tagged `v1.3`) is signed off at both grades: the release run r042 from a
+fresh clone of that commit rebuilt the same layout and gave SIGNOFF PASS at the release bars in
+both configurations, with the project's own checks passing.
 
 Release 1.3 adds the DDR5-6400 speed grade. The same RTL and floorplan as release 1.2 are laid
 out again with synthesis, placement and every repair aimed at 1.6 GHz, and the one database is
