@@ -24,3 +24,7 @@ with no mismatch, 1,255 samples of the control outputs after reset with none unk
 abstract check (1,552 pins, 221.724 x 224.37 um), and the routed netlist proved equal to the RTL.
 
 Release 1.3 is 8b4c015, tagged ``v1.3``.
+
+CI on the release record commit a20e42b: ``.ci/run`` in a clean clone with an empty ``HOME``
+passed 12 of 12 steps in 1,974 s (the flow to GDS 1,228 s of it), over the 30 minutes that CI
+aims at; the same steps on d07d7b1 had taken 1,275 s while a sign-off ran beside them.

@@ -26,7 +26,8 @@ in a fresh clone with an empty build folder; main no longer builds their databas
 
 Release 1.3 (8b4c015, tagged `v1.3`) is signed off at both grades: the release run r042 from a
 fresh clone of that commit rebuilt the same layout and gave SIGNOFF PASS at the release bars in
-both configurations, with the project's own checks passing.
+both configurations, with the project's own checks passing. CI passed on the commit that records
+that run, a20e42b, in 1,974 s (r042).
 
 Release 1.3 adds the DDR5-6400 speed grade. The same RTL and floorplan as release 1.2 are laid
 out again with synthesis, placement and every repair aimed at 1.6 GHz, and the one database is
