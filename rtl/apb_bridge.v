@@ -9,6 +9,8 @@ module apb_bridge (
   output reg  [31:0] ack_rdata,
   output reg         ack_err,
   output reg         core_alive,
+  output reg         core_epoch,
+  input  wire        core_echo,
   input  wire        sc0_walk_busy,
   input  wire        sc1_walk_busy,
   input  wire        ts_valid,
@@ -35,12 +37,32 @@ module apb_bridge (
   localparam [31:0] ID_VALUE = 32'h504D4649;
 
   wire req_sync;
+  wire echo_sync;
 
   sync_2ff u_sync_req (
     .clk (clk_core),
     .d   (req),
     .q   (req_sync)
   );
+
+  sync_2ff u_sync_echo (
+    .clk (clk_core),
+    .d   (core_echo),
+    .q   (echo_sync)
+  );
+
+  // reset notice to the pclk side. the epoch has no reset of its own: in a
+  // core reset it turns to the opposite of the echo, which toggles it each
+  // time the slave has echoed it. the core side takes requests again only
+  // after the echo and a low request, so the slave has refused whatever it had
+  // in progress at the reset.
+  always @(posedge clk_core) begin
+    if (!rst_core_sync_n) begin
+      core_epoch <= ~echo_sync;
+    end
+  end
+
+  wire notice_echoed = echo_sync == core_epoch;
 
   // handshake state
   reg armed;
@@ -95,25 +117,28 @@ module apb_bridge (
   // without an acknowledge, because the apb side may already have raised a
   // new request that must not take this answer
   //
-  // core_alive rises only once req is seen low, so that a request held across
-  // a core reset too short for the pclk synchronizer is still refused
+  // core_alive rises once req is seen low, and armed once it is seen low after
+  // the reset notice was echoed, so a request that the slave refused at the
+  // reset is never taken
+  reg echoed;
+
   always @(posedge clk_core) begin
     if (!rst_core_sync_n) begin
       core_alive <= 1'b0;
+      echoed <= 1'b0;
       armed <= 1'b0;
       busy <= 1'b0;
       decode <= 1'b0;
-      ack <= 1'b0;
       local_ack <= 1'b0;
       log_reg_req <= 1'b0;
       sc0_reg_req <= 1'b0;
       sc1_reg_req <= 1'b0;
     end else begin
       core_alive <= core_alive | ~req_sync;
-      armed <= (armed | ~req_sync) & ~accept;
+      echoed <= echoed | notice_echoed;
+      armed <= (armed | (echoed & ~req_sync)) & ~accept;
       busy <= accept | (busy & ~answer);
       decode <= accept;
-      ack <= ack ? req_sync : answer & req_sync & ~armed;
       local_ack <= decode & (sel_global | sel_none);
       log_reg_req <= decode & sel_log;
       sc0_reg_req <= decode & sel_sc & ~sc_index;
@@ -149,6 +174,12 @@ module apb_bridge (
     end else if (inject_write) begin
       inject <= reg_wdata[1:0];
     end
+  end
+
+  // an answer given before a core reset stays up until the slave has taken it
+  // and dropped req, so it is never lost to the reset
+  always @(posedge clk_core) begin
+    ack <= req_sync & (ack | (answer & ~armed & rst_core_sync_n));
   end
 
   // held while ack is high

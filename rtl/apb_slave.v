@@ -16,11 +16,14 @@ module apb_slave (
   input  wire        ack,
   input  wire [31:0] ack_rdata,
   input  wire        ack_err,
-  input  wire        core_alive
+  input  wire        core_alive,
+  input  wire        core_epoch,
+  output reg         core_echo
 );
 
   wire ack_sync;
   wire alive_sync;
+  wire epoch_sync;
 
   sync_2ff u_sync_ack (
     .clk (pclk),
@@ -34,13 +37,34 @@ module apb_slave (
     .q   (alive_sync)
   );
 
-  // a new request waits until the previous acknowledge has fallen
+  sync_2ff u_sync_epoch (
+    .clk (pclk),
+    .d   (core_epoch),
+    .q   (epoch_sync)
+  );
+
+  // core reset notice: the epoch toggles at a core reset that this side has
+  // already echoed, however short the pulse, so a change means a core reset
+  // since the last edge
+  always @(posedge pclk) begin
+    if (!rst_apb_sync_n) begin
+      core_echo <= 1'b0;
+    end else begin
+      core_echo <= epoch_sync;
+    end
+  end
+
+  wire core_reset_seen = epoch_sync ^ core_echo;
+
+  // a new request waits until the previous acknowledge has fallen, and for
+  // one edge while a core reset notice is echoed
   wire start = apb_psel & ~apb_pready & ~req & ~ack_sync;
 
   wire finish = req & ack_sync;
 
-  // refused at once while the core side is in reset
-  wire refuse = (start | req) & ~alive_sync & ~finish;
+  // refused while the core side is in reset, and in progress at a core reset
+  // that the core side had not answered
+  wire refuse = ((start & ~alive_sync) | (req & (~alive_sync | core_reset_seen))) & ~finish;
 
   wire complete = finish | refuse;
 
@@ -50,7 +74,7 @@ module apb_slave (
       apb_pready <= 1'b0;
       apb_pslverr <= 1'b0;
     end else begin
-      req <= req ? ~complete : start & alive_sync;
+      req <= req ? ~complete : start & alive_sync & ~core_reset_seen;
       apb_pready <= complete;
       apb_pslverr <= finish ? ack_err : refuse;
     end

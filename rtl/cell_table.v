@@ -128,7 +128,9 @@ module cell_table (
 
   // register access
   always @(posedge clk) begin
-    if (staging) begin
+    if (!rst_n) begin
+      staged_target <= 16'd0;
+    end else if (staging) begin
       staged_target <= access_wdata[15:0];
     end
   end

@@ -5,8 +5,9 @@ module fault_queue (
 
   // one entry per read in command order, from L4
   input  wire         push,
-  input  wire [7:0]   push_expected,
+  input  wire [7:0]   push_stamp,
   input  wire [214:0] push_payload,
+  input  wire [6:0]   read_latency,
 
   // head, with its match window for the next cycle at R1
   input  wire         pop,
@@ -25,7 +26,7 @@ module fault_queue (
   genvar g;
   integer i;
 
-  wire [WIDTH-1:0] push_entry = {push_payload, push_expected};
+  wire [WIDTH-1:0] push_entry = {push_payload, push_stamp};
 
   reg [WIDTH-1:0] head;
   reg             head_valid;
@@ -115,9 +116,15 @@ module fault_queue (
 
   // window of the head for the next cycle, whose phase 0 at R1 is 2n in cycle
   // n after reset. it comes from the current head, so a head loaded now is not
-  // ready in the next cycle.
-  wire [7:0] next_phase = {word_count + 7'd1, 1'b0};
-  wire [7:0] distance = next_phase - head[7:0];
+  // ready in the next cycle. the stamp is matched against the read latency of
+  // the moment, which is taken off the phase a cycle ahead.
+  reg [7:0] due_stamp;
+
+  always @(posedge clk) begin
+    due_stamp <= {word_count + 7'd2, 1'b0} - {1'b0, read_latency};
+  end
+
+  wire [7:0] distance = due_stamp - head[7:0];
 
   always @(posedge clk) begin
     head_win0 <= (distance == 8'hFF) | (distance == 8'h00) | (distance == 8'h01);

@@ -209,6 +209,8 @@ module potto_mfi #(
   wire [31:0] ack_rdata;
   wire        ack_err;
   wire        core_alive;
+  wire        core_epoch;
+  wire        core_echo;
 
   apb_slave u_apb (
     .pclk           (pclk),
@@ -228,7 +230,9 @@ module potto_mfi #(
     .ack            (ack),
     .ack_rdata      (ack_rdata),
     .ack_err        (ack_err),
-    .core_alive     (core_alive)
+    .core_alive     (core_alive),
+    .core_epoch     (core_epoch),
+    .core_echo      (core_echo)
   );
 
   apb_bridge u_bridge (
@@ -242,6 +246,8 @@ module potto_mfi #(
     .ack_rdata       (ack_rdata),
     .ack_err         (ack_err),
     .core_alive      (core_alive),
+    .core_epoch      (core_epoch),
+    .core_echo       (core_echo),
     .sc0_walk_busy   (sc0_walk_busy),
     .sc1_walk_busy   (sc1_walk_busy),
     .ts_valid        (ts_valid),

@@ -181,7 +181,7 @@ module subchannel #(
 
       if (g == 0) begin : g_first
         always @(posedge stage_clk) begin
-          fields <= {cmd_phase[7:0] + {1'b0, read_latency}, cmd_order, cmd_addr};
+          fields <= {cmd_phase[7:0], cmd_order, cmd_addr};
         end
       end else begin : g_next
         always @(posedge stage_clk) begin
@@ -209,7 +209,7 @@ module subchannel #(
 
   wire [30:0] addr3 = stage_fields[41*2 +: 31];
   wire [1:0]  order4 = stage_fields[41*3+31 +: 2];
-  wire [7:0]  expected4 = stage_fields[41*3+33 +: 8];
+  wire [7:0]  stamp4 = stage_fields[41*3+33 +: 8];
   wire [30:0] addr5 = stage5[30:0];
   wire [1:0]  order5 = stage5[32:31];
 
@@ -418,7 +418,8 @@ module subchannel #(
     .rst_n         (rst_core_sync_n),
     .scan_en       (scan_en),
     .push          (entry[4]),
-    .push_expected (expected4),
+    .push_stamp    (stamp4),
+    .read_latency  (read_latency),
     .push_payload  ({order4, range_hit4, range_target4, cell_fields, overlay_slots}),
     .pop           (head_pop),
     .head_ready    (head_ready),
@@ -459,7 +460,12 @@ module subchannel #(
   wire cell_any = |cell_hit;
   wire read_record = look[4] & ~write[4] & (range_hit4 | cell_any | overlay_hit);
   wire write_record = look[4] & write[4] & |stuck_valid;
-  wire [1:0] lowest_way = cell_hit[0] ? 2'd0 : (cell_hit[1] ? 2'd1 : (cell_hit[2] ? 2'd2 : 2'd3));
+
+  // a write's record counts its stuck hits only
+  wire       range_counted = write[4] ? stuck_valid[0] : range_hit4;
+  wire [3:0] cell_counted = write[4] ? stuck_valid[4:1] : cell_hit;
+  wire       cell_counted_any = |cell_counted;
+  wire [1:0] lowest_way = cell_counted[0] ? 2'd0 : (cell_counted[1] ? 2'd1 : (cell_counted[2] ? 2'd2 : 2'd3));
 
   reg       record5;
   reg       range5;
@@ -480,11 +486,11 @@ module subchannel #(
   end
 
   always @(posedge clk_core) begin
-    range5 <= range_hit4;
-    cell5 <= cell_any;
+    range5 <= range_counted;
+    cell5 <= cell_counted_any;
     overlay5 <= ~write[4] & overlay_hit;
-    way5 <= {2{cell_any}} & lowest_way;
-    index5 <= {6{range_hit4}} & range_index4;
+    way5 <= {2{cell_counted_any}} & lowest_way;
+    index5 <= {6{range_counted}} & range_index4;
     slots5 <= {8{~write[4]}} & slots_applied;
   end
 
