@@ -26,7 +26,8 @@ final_check_case:
 	    && grep -q '^FAIL final_setup_func_6400_ss: worst slack -' $(BUILD)/final_check_case.log \
 	    && grep -q '^FAIL spare_cells' $(BUILD)/final_check_case.log && grep -q '^FAIL hold_budget_func: over: ' $(BUILD)/final_check_case.log \
 	    && grep -q '^FAIL hold_budget_func_6400: rows over their budget: clk_core to clk_phy' $(BUILD)/final_check_case.log \
-	    && grep -q '^FAIL electrical_func_ss: 5 pins' $(BUILD)/final_check_case.log; then \
+	    && grep -q '^FAIL electrical_func_ss: 5 pins' $(BUILD)/final_check_case.log \
+	    && grep -q '^FAIL slvt_share: over: SLVT cells are 40.10%' $(BUILD)/final_check_case.log; then \
 	  echo "final check: failed on the bad design as it must"; \
 	else echo "final check: did not run, see $(BUILD)/final_check_case.log"; exit 1; fi
 

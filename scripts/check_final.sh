@@ -121,5 +121,22 @@ else
   fi
 fi
 
+# SLVT cells of the final database against the specification's share
+slvt=$flow/final/reports/func_ff/slvt.rpt
+limit=$(awk '$1 == "set" && $2 == "finish(slvt_limit)" { print $3 }' flow/backend_settings.tcl)
+if [ ! -f "$slvt" ]; then
+  judge slvt_share no "no report at $slvt"
+else
+  share=$(awk '$1 == "slvt_pct" { print $2 }' "$slvt")
+  cells=$(awk '$1 ~ /^cells_/ { total += $2 } END { print total + 0 }' "$slvt")
+  if ! [[ "$share" =~ ^[0-9]+(\.[0-9]+)?$ && "$limit" =~ ^[0-9]+(\.[0-9]+)?$ ]]; then
+    judge slvt_share no "no slvt_pct figure in $slvt, or no finish(slvt_limit) in flow/backend_settings.tcl"
+  elif grep -q '^over:' "$slvt"; then
+    judge slvt_share no "$(grep '^over:' "$slvt" | cut -c1-200)"
+  else
+    judge slvt_share "$(awk -v v="$share" -v l="$limit" 'BEGIN { print (v <= l) ? "yes" : "no" }')" "SLVT cells are $share% of $cells cells, limit $limit%"
+  fi
+fi
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
