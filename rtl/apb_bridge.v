@@ -176,10 +176,11 @@ module apb_bridge (
     end
   end
 
-  // an answer given before a core reset stays up until the slave has taken it
-  // and dropped req, so it is never lost to the reset
+  // an answer given before a core reset, also one registered at the reset's
+  // first edge, stays up until the slave has taken it and dropped req. a write
+  // that lands at that edge is then answered, never refused.
   always @(posedge clk_core) begin
-    ack <= req_sync & (ack | (answer & ~armed & rst_core_sync_n));
+    ack <= req_sync & (ack | (answer & ~armed));
   end
 
   // held while ack is high

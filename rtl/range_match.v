@@ -32,7 +32,9 @@ module range_match #(
   wire [16*COUNT-1:0] read_target_bus;
 
   // a control write lands its target two cycles after its enable, so a lookup
-  // compared before the write still reads the old target in stage 3
+  // compared before the write still reads the old target in stage 3. the two
+  // steps have no reset, because a write answered at a core reset must still
+  // land its target, which the reset keeps.
   reg        target_write_1;
   reg        target_write_2;
   reg [5:0]  target_index_1;
@@ -48,13 +50,8 @@ module range_match #(
   end
 
   always @(posedge clk) begin
-    if (!rst_n) begin
-      target_write_1 <= 1'b0;
-      target_write_2 <= 1'b0;
-    end else begin
-      target_write_1 <= desc_write & (desc_word == 2'd2);
-      target_write_2 <= target_write_1;
-    end
+    target_write_1 <= desc_write & (desc_word == 2'd2);
+    target_write_2 <= target_write_1;
   end
 
   // descriptors and stage 1 compare
