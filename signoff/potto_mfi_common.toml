@@ -79,6 +79,30 @@ fails = "bench"
 patch = "tests/cases/inject_reset.patch"
 fails = "bench"
 
+[[fault]]
+patch = "tests/cases/apb_core_reset_notice.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/bridge_ack_at_reset_edge.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/range_target_write_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/write_record_transient.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/staging_no_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/queue_latency_at_push.patch"
+fails = "bench"
+
 [[allow]]
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]"]
@@ -91,8 +115,8 @@ reason = "the slave starts a transfer on psel and registers pready, which can ri
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb.req", "u_bridge.ack", "u_bridge.core_alive", "u_timestamp.gray"]
-reason = "APB request, acknowledge and core-alive flag, and each Gray timestamp bit, cross through their own two-flop synchronizers"
+from = ["u_apb.req", "u_bridge.ack", "u_bridge.core_alive", "u_bridge.core_epoch", "u_apb.core_echo", "u_timestamp.gray"]
+reason = "APB request, acknowledge, core-alive flag, core reset notice and its echo, and each Gray timestamp bit, cross through their own two-flop synchronizers"
 
 [[crossing]]
 scheme = "reset"

@@ -132,10 +132,19 @@ module potto_mfi_tb;
     end
   endtask
 
+  // A core reset pulse can fall between two samples of the pin. It counts as low at the next
+  // sample, so the model resets with the core, one edge late at worst.
+  bit core_dipped;
+
+  always @(negedge rst_core_n) begin
+    core_dipped = 1'b1;
+  end
+
   always @(posedge clk_phy) begin
     if (settings_done) begin
       env.edge_count++;
-      env.core_pin[env.edge_count % HISTORY] = rst_core_n;
+      env.core_pin[env.edge_count % HISTORY] = rst_core_n && !core_dipped;
+      core_dipped = 1'b0;
     end
   end
 
@@ -151,7 +160,7 @@ module potto_mfi_tb;
         env.host_rddata[sc] = host_rddata[sc];
         env.host_rddata_valid[sc] = host_rddata_valid[sc];
       end
-      env.engine_step(rst_core_n);
+      env.engine_step(rst_core_n && !core_dipped);
       for (int sc = 0; sc < 2; sc++) begin
         host_cs_n[sc] = env.host_cs_n[sc];
         host_ca[sc] = env.host_ca[sc];
@@ -228,6 +237,20 @@ module potto_mfi_tb;
   longint apb_setup_edge;
   longint apb_ready_edge;
 
+  // pclk edges from the first, and the edges at which the slave sampled each access's setup
+  // phase and the master took its pready
+  longint pclk_count;
+  longint setup_pclk [64];
+  longint ready_pclk [64];
+
+  always @(posedge pclk) begin
+    pclk_count++;
+  end
+
+  always @(rst_core_n) begin
+    apb_disturbed = $realtime;
+  end
+
   function automatic void apb_finish(bit aborted);
     env.apb_complete(apb_current, apb_data, apb_error, aborted);
     apb_done_id = apb_current.id;
@@ -267,6 +290,7 @@ module potto_mfi_tb;
         if (env.apb_ops.size() > 0) begin
           apb_current = env.apb_ops.pop_front();
           env.apb_started(apb_current);
+          setup_pclk[apb_current.id % 64] = pclk_count + 1;
           apb_psel = 1'b1;
           apb_penable = 1'b0;
           apb_pwrite = apb_current.write;
@@ -322,6 +346,7 @@ module potto_mfi_tb;
     end
     if (apb_pready === 1'b1) begin
       apb_ready_edge = env.edge_count;
+      ready_pclk[apb_current.id % 64] = pclk_count + 1;
       apb_data = apb_prdata;
       apb_error = apb_pslverr;
       apb_state = 3;
@@ -332,6 +357,7 @@ module potto_mfi_tb;
       apb_wait++;
       if (apb_wait > APB_TIMEOUT) begin
         env.mismatch($sformatf("apb access to %h got no pready in %0d cycles", apb_current.address, APB_TIMEOUT));
+        ready_pclk[apb_current.id % 64] = pclk_count + 1;
         apb_data = '0;
         apb_error = 1'b1;
         apb_state = 3;
@@ -769,6 +795,445 @@ module potto_mfi_tb;
     for (int k = 0; k < 4; k++) begin
       drain_record(4, 1'b1);
     end
+    crossing_cases();
+    check_counters(0);
+    check_counters(1);
+    check_log_state();
+  endtask
+
+  // pclk as the clock process drives it
+  localparam longint PCLK_FIRST_PS = 3300;
+  localparam longint PCLK_PERIOD_PS = 10000;
+
+  // core reset pulses and the accesses around them, in ps from the start
+  longint pulse_fall [$];
+  longint pulse_rise [$];
+  apb_op_t probes [$];
+  int progress_count [2];
+  int progress_first [2];
+  int progress_last [2];
+  int served_first [2];
+  int refused_last [2];
+  int after_rise_count [2];
+
+  function automatic longint now_ps();
+    return longint'($realtime * 1000.0 + 0.5);
+  endfunction
+
+  function automatic longint pclk_edge_ps(longint edge_index);
+    return PCLK_FIRST_PS + PCLK_PERIOD_PS * (edge_index - 1);
+  endfunction
+
+  function automatic longint pclk_edge_after(longint time_ps);
+    return (time_ps - PCLK_FIRST_PS) / PCLK_PERIOD_PS + 2;
+  endfunction
+
+  task automatic wait_until_ps(longint time_ps);
+    if (time_ps > now_ps()) begin
+      #((time_ps - now_ps()) * 1ps);
+    end
+  endtask
+
+  // pulse edges move off every core, phy and pclk edge, where the order of events is a race
+  function automatic longint clear_of_edges(longint time_ps);
+    longint phase;
+    phase = time_ps % period_ps;
+    while (phase == 0 || phase == phy_rise_ps || phase == core_fall_ps || phase == phy_fall_ps || (time_ps - PCLK_FIRST_PS) % (PCLK_PERIOD_PS / 2) == 0) begin
+      time_ps++;
+      phase = time_ps % period_ps;
+    end
+    return time_ps;
+  endfunction
+
+  task automatic core_pulse(longint fall_ps, longint rise_ps);
+    fall_ps = clear_of_edges(fall_ps);
+    rise_ps = clear_of_edges(rise_ps > fall_ps ? rise_ps : fall_ps + 1);
+    if (fall_ps <= now_ps()) begin
+      env.mismatch($sformatf("bench stimulus: core reset pulse planned at %0d ps, in the past", fall_ps));
+      return;
+    end
+    pulse_fall.push_back(fall_ps);
+    pulse_rise.push_back(rise_ps);
+    wait_until_ps(fall_ps);
+    rst_core_n = 1'b0;
+    wait_until_ps(rise_ps);
+    rst_core_n = 1'b1;
+  endtask
+
+  function automatic int probe_push(bit write, bit [15:0] address, bit [31:0] data);
+    int id;
+    id = env.apb_push(write, address, data, CHECK_NONE, 0, "crossing");
+    setup_pclk[id % 64] = -1;
+    ready_pclk[id % 64] = -1;
+    probes.push_back(env.apb_ops[env.apb_ops.size() - 1]);
+    return id;
+  endfunction
+
+  // queued so that the slave samples its setup phase at the edge given, if the bus is free by then
+  task automatic probe_at(longint edge_index, bit write, bit [15:0] address, bit [31:0] data);
+    wait_until_ps(pclk_edge_ps(edge_index) - 8000);
+    void'(probe_push(write, address, data));
+  endtask
+
+  task automatic new_trial();
+    probes.delete();
+    pulse_fall.delete();
+    pulse_rise.delete();
+  endtask
+
+  // every probe done, and six pclk edges after the last pulse
+  task automatic finish_trial();
+    apb_sync();
+    if (pulse_rise.size() > 0) begin
+      wait_until_ps(pulse_rise[pulse_rise.size() - 1] + 6 * PCLK_PERIOD_PS);
+    end
+  endtask
+
+  function automatic string access_text(bit write);
+    if (write) begin
+      return "write";
+    end
+    return "read";
+  endfunction
+
+  function automatic string outcome_text(bit error);
+    if (error) begin
+      return "refused";
+    end
+    return "served";
+  endfunction
+
+  function automatic string pulse_text();
+    string text;
+    text = "";
+    foreach (pulse_fall[q]) begin
+      text = {text, $sformatf(" %0d to %0d ps", pulse_fall[q], pulse_rise[q])};
+    end
+    return text;
+  endfunction
+
+  // Each probe against the pulses of its trial. The core side's acknowledge is not visible
+  // from the pins, so an answer before an assertion shows only as a write that took effect.
+  function automatic void judge_trial();
+    bit [31:0] rdata;
+    bit error;
+    bit aborted;
+    longint from_cycle;
+    longint to_cycle;
+    longint setup_edge;
+    longint ready_edge;
+    longint setup_ps;
+    longint ready_ps;
+    bit low_at_setup;
+    int asserted;
+    int latest;
+    bit waiting;
+    longint count;
+    bit settled;
+    string what;
+    foreach (probes[i]) begin
+      env.apb_result(probes[i].id, rdata, error, aborted, from_cycle, to_cycle);
+      setup_edge = setup_pclk[probes[i].id % 64];
+      ready_edge = ready_pclk[probes[i].id % 64];
+      what = $sformatf("apb %s of %h, set up at pclk edge %0d (%0d ps), taken at edge %0d with pslverr %0d, pulses%s", access_text(probes[i].write), probes[i].address, setup_edge, pclk_edge_ps(setup_edge), ready_edge, error, pulse_text());
+      env.checks++;
+      if (setup_edge < 0 || ready_edge < 0 || aborted) begin
+        env.mismatch($sformatf("crossing: %s never completed", what));
+        continue;
+      end
+      setup_ps = pclk_edge_ps(setup_edge);
+      ready_ps = pclk_edge_ps(ready_edge);
+      low_at_setup = 1'b0;
+      asserted = -1;
+      latest = -1;
+      foreach (pulse_fall[q]) begin
+        if (pulse_fall[q] < setup_ps && setup_ps < pulse_rise[q]) begin
+          low_at_setup = 1'b1;
+        end
+        if (asserted < 0 && pulse_fall[q] > setup_ps && pulse_fall[q] < ready_ps) begin
+          asserted = q;
+        end
+        if (pulse_rise[q] < setup_ps) begin
+          latest = q;
+        end
+      end
+
+      // reads of ID answer with it or are refused with 0
+      if (!probes[i].write && rdata != (error ? 32'h0 : ID_VALUE)) begin
+        env.mismatch($sformatf("crossing: %s returned %h", what, rdata));
+      end
+      if (low_at_setup && !error) begin
+        env.mismatch($sformatf("crossing: %s was served, its setup phase sampled with rst_core_n low", what));
+      end
+
+      // In progress at an assertion: done by its fifth pclk edge. A refusal comes at the fourth or
+      // fifth, unless an earlier pulse less than five edges before the setup phase explains it.
+      if (asserted >= 0) begin
+        count = ready_edge - pclk_edge_after(pulse_fall[asserted]) + 1;
+        settled = !low_at_setup && (latest < 0 || setup_edge - pclk_edge_after(pulse_rise[latest]) + 1 >= 5);
+        if (settled) begin
+          progress_count[error]++;
+          if (count < progress_first[error]) begin
+            progress_first[error] = int'(count);
+          end
+          if (count > progress_last[error]) begin
+            progress_last[error] = int'(count);
+          end
+        end
+        if (count < 1 || count > 5) begin
+          env.mismatch($sformatf("crossing: %s completed at pclk edge %0d after the assertion", what, count));
+        end else if (settled && error && count < 4) begin
+          env.mismatch($sformatf("crossing: %s was refused at pclk edge %0d after the assertion", what, count));
+        end
+      end
+
+      // set up after the rise of a lone pulse, with no assertion until done
+      if (pulse_fall.size() == 1 && latest >= 0 && asserted < 0 && !low_at_setup) begin
+        waiting = 1'b0;
+        foreach (probes[j]) begin
+          if (j != i && setup_pclk[probes[j].id % 64] >= 0 && pclk_edge_ps(setup_pclk[probes[j].id % 64]) < pulse_rise[latest] && pclk_edge_ps(ready_pclk[probes[j].id % 64]) > pulse_fall[latest]) begin
+            waiting = 1'b1;
+          end
+        end
+        count = setup_edge - pclk_edge_after(pulse_rise[latest]) + 1;
+        after_rise_count[waiting]++;
+        if (error && count > refused_last[waiting]) begin
+          refused_last[waiting] = int'(count);
+        end
+        if (!error && count < served_first[waiting]) begin
+          served_first[waiting] = int'(count);
+        end
+        if (error && !waiting && count >= 5) begin
+          env.mismatch($sformatf("crossing: %s was refused, set up at pclk edge %0d after the rise with no access waiting", what, count));
+        end
+        if (error && waiting && count >= 7) begin
+          env.mismatch($sformatf("crossing: %s was refused, set up at pclk edge %0d after the rise with an access waiting", what, count));
+        end
+      end
+    end
+  endfunction
+
+  function automatic bit [31:0] descriptor_word(bit [15:0] address);
+    int index;
+    index = (address - 16'h1000) / 16;
+    case ((address % 16) / 4)
+      0: return {1'b0, env.model[0].range_value[index]};
+      1: return {1'b0, env.model[0].range_mask[index]};
+      default: return {env.model[0].range_enable[index], 15'h0, env.model[0].range_target[index]};
+    endcase
+  endfunction
+
+  // a served write holds, and a refused one left the old word
+  task automatic check_trial_effects();
+    bit [31:0] rdata;
+    bit [31:0] expected;
+    apb_op_t written [$];
+    string notes [$];
+    bit error;
+    bit aborted;
+    longint from_cycle;
+    longint to_cycle;
+    foreach (probes[i]) begin
+      if (probes[i].write) begin
+        env.apb_result(probes[i].id, rdata, error, aborted, from_cycle, to_cycle);
+        written.push_back(probes[i]);
+        notes.push_back($sformatf("%s, set up at pclk edge %0d (%0d ps) and taken at edge %0d", outcome_text(error), setup_pclk[probes[i].id % 64], pclk_edge_ps(setup_pclk[probes[i].id % 64]), ready_pclk[probes[i].id % 64]));
+      end
+    end
+    foreach (written[i]) begin
+      reg_read(written[i].address, rdata);
+      expected = descriptor_word(written[i].address);
+      env.checks++;
+      if (rdata != expected) begin
+        env.mismatch($sformatf("crossing: write of %h to %h %s, pulses%s: %h read back, %h expected", written[i].data, written[i].address, notes[i], pulse_text(), rdata, expected));
+      end
+    end
+  endtask
+
+  // An ID read and at once a CONTROL write of descriptor 3, whose setup phase the slave samples
+  // at pclk edge s, with a pulse placed by s. CONTROL is read back once the walk has ended.
+  task automatic write_after_read(longint fall_from_setup, longint rise_from_setup);
+    int read_id;
+    int write_id;
+    longint setup_ps;
+    bit [31:0] rdata;
+    bit error;
+    bit aborted;
+    longint from_cycle;
+    longint to_cycle;
+    range_write(0, 3, 2, 32'h0000_2222);
+    new_trial();
+    read_id = probe_push(1'b0, ADDRESS_ID, 0);
+    write_id = probe_push(1'b1, range_address(0, 3, 2), 32'h8000_2222);
+    while (ready_pclk[read_id % 64] < 0) begin
+      @(posedge pclk);
+    end
+    setup_ps = pclk_edge_ps(ready_pclk[read_id % 64] + 1);
+    core_pulse(setup_ps + fall_from_setup, setup_ps + rise_from_setup);
+    finish_trial();
+    judge_trial();
+    env.apb_result(write_id, rdata, error, aborted, from_cycle, to_cycle);
+    env.expect_equal($sformatf("setup edge of the CONTROL write after the ID read, pulse%s", pulse_text()), pclk_edge_ps(setup_pclk[write_id % 64]), setup_ps);
+    poll_walk();
+    reg_read(range_address(0, 3, 2), rdata);
+    env.checks++;
+    if (rdata != (error ? 32'h0000_2222 : 32'h8000_2222)) begin
+      env.mismatch($sformatf("crossing: CONTROL reads %h after the write %s, pulse%s", rdata, outcome_text(error), pulse_text()));
+    end
+    if (fall_from_setup < 0 && rise_from_setup > 0) begin
+      env.expect_equal($sformatf("pslverr of the CONTROL write set up in the pulse%s", pulse_text()), error, 1);
+    end
+  endtask
+
+  // one probe with a pulse placed by the clk_core edges that carry it through the core side
+  task automatic sweep_trial(int trial, int kind, int cycles, int inside_ps);
+    longint setup_edge;
+    longint first_core;
+    longint fall_ps;
+    int index;
+    bit [30:0] value;
+    bit [15:0] target;
+    new_trial();
+    index = 4 + trial % 12;
+    setup_edge = pclk_count + 3;
+    wait_until_ps(pclk_edge_ps(setup_edge) - 8000);
+    case (kind)
+      0: begin
+        value = 31'h2A5A_0000 ^ 31'(trial * 32'h0001_3579);
+        void'(probe_push(1'b1, range_address(0, index, trial % 2), {1'b0, value}));
+      end
+      1: begin
+        target = 16'(trial * 16'h1357 + 16'h0101);
+        if (target == env.model[0].range_target[index]) begin
+          target = ~target;
+        end
+        void'(probe_push(1'b1, range_address(0, index, 2), {16'h0, target}));
+      end
+      default: void'(probe_push(1'b0, ADDRESS_ID, 0));
+    endcase
+    first_core = (pclk_edge_ps(setup_edge) / period_ps + 1) * period_ps;
+    fall_ps = first_core + cycles * period_ps + inside_ps;
+    core_pulse(fall_ps, fall_ps + 250 + 250 * (trial % 4));
+    finish_trial();
+    judge_trial();
+    check_trial_effects();
+  endtask
+
+  // back-to-back accesses under a train of pulses a few ns apart, or 10 to 40 ns apart
+  task automatic train_trial(int trial, bit far);
+    longint first_edge;
+    longint fall_ps;
+    int width;
+    new_trial();
+    first_edge = pclk_count + 3;
+    wait_until_ps(pclk_edge_ps(first_edge) - 8000);
+    for (int k = 0; k < 8; k++) begin
+      case (k % 4)
+        0, 2: void'(probe_push(1'b1, range_address(0, 16 + k / 2, (k / 2) % 2), {1'b0, 31'(env.next_random())}));
+        1: void'(probe_push(1'b0, ADDRESS_ID, 0));
+        default: void'(probe_push(1'b1, range_address(0, 24 + k / 4, 2), {16'h0, 16'(env.next_random())}));
+      endcase
+    end
+    fall_ps = pclk_edge_ps(first_edge) + 1200 + 7300 * trial;
+    for (int p = 0; p < 4; p++) begin
+      width = 200 + env.random_below(600);
+      core_pulse(fall_ps, fall_ps + width);
+      fall_ps += width + (far ? 10000 + env.random_below(30000) : 2000 + env.random_below(4000));
+    end
+    finish_trial();
+    judge_trial();
+    check_trial_effects();
+  endtask
+
+  // An ID read set up at the k-th pclk edge after the rise, which comes offset ps before a pclk
+  // edge. With an access waiting, another ID read is set up at a pclk edge, the pulse falls
+  // offset ps later, and the probe queues behind that read.
+  task automatic service_trial(int width, int offset, bit waiting, int k);
+    longint edge_index;
+    longint fall_ps;
+    longint rise_ps;
+    new_trial();
+    edge_index = pclk_count + 4 + width / PCLK_PERIOD_PS;
+    if (waiting) begin
+      probe_at(edge_index, 1'b0, ADDRESS_ID, 0);
+      fall_ps = clear_of_edges(pclk_edge_ps(edge_index) + offset);
+    end else begin
+      fall_ps = clear_of_edges(pclk_edge_ps(edge_index) - offset - width);
+    end
+    rise_ps = clear_of_edges(fall_ps + width);
+    fork
+      core_pulse(fall_ps, rise_ps);
+      probe_at(pclk_edge_after(rise_ps) + k - 1, 1'b0, ADDRESS_ID, 0);
+    join
+    finish_trial();
+    judge_trial();
+  endtask
+
+  // short core resets against the apb crossing
+  task automatic crossing_cases();
+    longint edge_offsets [4];
+    int widths [4];
+    for (int waiting = 0; waiting < 2; waiting++) begin
+      progress_count[waiting] = 0;
+      progress_first[waiting] = 1000;
+      progress_last[waiting] = -1000;
+      served_first[waiting] = 1000;
+      refused_last[waiting] = -1000;
+      after_rise_count[waiting] = 0;
+    end
+    range_write(0, 3, 0, 32'h0001_2345);
+    range_write(0, 3, 1, 32'h7FFF_FFFF);
+
+    // the words that the probes write start from known values
+    for (int index = 4; index < 26; index++) begin
+      env.range_write(0, index, 0, {1'b0, 31'(env.next_random())});
+      env.range_write(0, index, 1, {1'b0, 31'(env.next_random())});
+      env.range_write(0, index, 2, {16'h0, 16'(env.next_random())});
+    end
+    apb_sync();
+
+    // a pulse that ends 0.1 to 2 ns before the write's setup edge, 200 to 800 ps long
+    write_after_read(-199 - 536, -199);
+    for (int k = 0; k < 7; k++) begin
+      write_after_read(-(100 + 283 * k) - (200 + 100 * k), -(100 + 283 * k));
+    end
+
+    // a pulse from 100 to 400 ps before the setup edge to 100 to 400 ps after it
+    for (int k = 0; k < 8; k++) begin
+      write_after_read(-(100 + 43 * k), 100 + 43 * (7 - k));
+    end
+
+    // a pulse in each clk_core cycle from before the request reaches the core to past its answer
+    for (int trial = 0; trial < 72; trial++) begin
+      sweep_trial(trial, trial % 3, trial / 6 - 2, (trial / 3) % 2 == 0 ? 120 : 450);
+    end
+    for (int trial = 0; trial < 8; trial++) begin
+      train_trial(trial, trial % 2 == 1);
+    end
+
+    // the first edge after a rise from which accesses are served
+    edge_offsets = '{400, 3300, 6700, 9600};
+    widths = '{300, 1500, 12000, 60000};
+    foreach (widths[w]) begin
+      foreach (edge_offsets[e]) begin
+        for (int k = 1; k <= 6; k++) begin
+          service_trial(widths[w], int'(edge_offsets[e]), 1'b0, k);
+        end
+      end
+      for (int d = 0; d < 2; d++) begin
+        for (int k = 1; k <= 8; k++) begin
+          service_trial(widths[w], 400 + 1500 * d, 1'b1, k);
+        end
+      end
+    end
+
+    $display("core reset crossing: in progress at an assertion, %0d served at pclk edges %0d to %0d after it and %0d refused at edges %0d to %0d",
+             progress_count[0], progress_first[0], progress_last[0], progress_count[1], progress_first[1], progress_last[1]);
+    $display("core reset crossing: %0d accesses set up after a rise with none waiting, the latest refused at pclk edge %0d after it and the earliest served at edge %0d",
+             after_rise_count[0], refused_last[0], served_first[0]);
+    $display("core reset crossing: %0d accesses set up after a rise with an access waiting, the latest refused at pclk edge %0d after it and the earliest served at edge %0d",
+             after_rise_count[1], refused_last[1], served_first[1]);
+    poll_walk();
   endtask
 
   // a log word read again after an apb reset cut it short
@@ -1233,6 +1698,78 @@ module potto_mfi_tb;
     for (int k = 0; k < 4; k++) begin
       drain_record(4, 1'b1);
     end
+    set_range(0, 0, '0, '0, 16'h0001, 1'b1);
+    for (int round = 0; round < 8; round++) begin
+      latency_change_case(round);
+    end
+    check_counters(0);
+    check_log_state();
+    for (int k = 0; k < 4; k++) begin
+      drain_record(4, 1'b1);
+    end
+  endtask
+
+  // READ_LATENCY lowered from 88 to 24 with reads in flight, every read corrupted by descriptor
+  // 0. A burst between the write's setup phase and its completion may meet either value, so
+  // reads whose bursts could fall there return no data. Once the write has completed, those
+  // still to come return at stamp + 24, and every burst must then be matched and rewritten.
+  task automatic latency_change_case(int round);
+    bit [30:0] address;
+    bit [31:0] stale_before;
+    bit [31:0] unmatched_before;
+    bit [31:0] rdata;
+    longint pending [$];
+    bit written;
+    int blocked;
+    address = env.address_of(env.work_banks[0][0], 70);
+    set_read_latency(0, 88);
+    env.dimm_latency[0] = 88;
+    reg_read(counter_address(0, STALE_ENTRIES), stale_before);
+    reg_read(counter_address(0, UNMATCHED_BURSTS), unmatched_before);
+    align(0, round % 2);
+    open_row(0, address);
+    cursor[0] += 6;
+
+    // fourteen reads; the bursts of the first four return before the write can meet them
+    blocked = 0;
+    for (int k = 0; k < 14; k++) begin
+      read_with(0, address, 0, 0, k >= 4, 8);
+      blocked += k >= 4;
+    end
+    reach(0);
+    repeat (14 + round / 2) @(negedge clk_phy);
+
+    written = 1'b0;
+    fork
+      begin
+        set_read_latency(0, 24);
+        env.dimm_latency[0] = 24;
+        foreach (pending[k]) begin
+          if (pending[k] + 24 >= env.now_phase()) begin
+            env.schedule_burst(0, pending[k] + 24, address, 0);
+            blocked--;
+          end
+        end
+        written = 1'b1;
+      end
+      while (!written) begin
+        if (cursor[0] <= env.now_phase() + 4) begin
+          read_with(0, address, 0, 0, 1'b1, 8);
+          pending.push_back(cursor[0] - 8);
+          blocked++;
+        end else begin
+          @(negedge clk_phy);
+        end
+      end
+    join
+    for (int k = 0; k < 8; k++) begin
+      read_now(0, address, 0, 8);
+    end
+    quiet_subchannel(0);
+    reg_read(counter_address(0, STALE_ENTRIES), rdata);
+    env.expect_equal($sformatf("STALE_ENTRIES added in round %0d of the READ_LATENCY change", round), rdata - stale_before, blocked);
+    reg_read(counter_address(0, UNMATCHED_BURSTS), rdata);
+    env.expect_equal($sformatf("UNMATCHED_BURSTS added in round %0d of the READ_LATENCY change", round), rdata - unmatched_before, 0);
   endtask
 
   // phase 1 commands, bursts sharing a cycle, burst orders and rank selection
@@ -2242,6 +2779,25 @@ module potto_mfi_tb;
     for (int k = 0; k < 4; k++) begin
       drain_record(4, 1'b1);
     end
+    staging_reset_case(2);
+    staging_reset_case(40);
+  endtask
+
+  // A core reset clears the staged target, so an entry written after it with no TARGET write
+  // in between carries target 0.
+  task automatic staging_reset_case(int low_cycles);
+    bit [30:0] address;
+    int set;
+    address = env.address_of(env.work_banks[0][2], 60 + low_cycles);
+    set = (set_hash(address, 1) + 1) % SETS;
+    reg_write(cell_address(0, 1, set_hash(address, 1), 1), 32'h0000_EA67);
+    core_reset_at(env.edge_count + 4, env.edge_count + 6 + low_cycles);
+    repeat (6) @(posedge pclk);
+    poll_walk();
+    env.model[0].guard_cell(1, set, env.edge_count - 24);
+    reg_write(cell_address(0, 1, set, 0), {1'b1, address});
+    env.model[0].guard_end(env.edge_count + 4);
+    check_cell(0, 1, set);
   endtask
 
   // Column commands 1 to 3 cycles apart from the first cycle after a core reset, and a clear
@@ -2674,6 +3230,53 @@ module potto_mfi_tb;
     check_log_state();
     check_counters(0);
     check_counters(1);
+    write_record_cases();
+  endtask
+
+  // Writes that hit transient and stuck targets together: the record counts the stuck ones
+  // alone in its hit flags, range index and lowest cell way.
+  task automatic write_record_cases();
+    bit [30:0] first;
+    bit [30:0] second;
+    bit [30:0] third;
+    bit [30:0] taken [$];
+    bit [31:0] rdata;
+    first = burst_address(1, 2, 3, 18'h01234, 7'h56);
+    env.expect_equal("burst address of the write record case", first, 31'h5609_1A56);
+    env.expect_equal("its set in cell way 0", set_hash(first, 0), 8'h13);
+    env.expect_equal("its set in cell way 2", set_hash(first, 2), 8'h7C);
+    taken.push_back(first);
+    second = env.pick_address(0, 1, 2, 3, 18'h01234, taken);
+    taken.push_back(second);
+    third = env.pick_address(0, 1, 2, 3, 18'h01234, taken);
+
+    // transient range winner and cell way 0, stuck cell way 2
+    set_range(0, 0, first, FULL_MASK, 16'h0410, 1'b1);
+    write_cell_at(0, 0, 8'h13, {1'b1, first}, 16'h482F);
+    write_cell_at(0, 2, 8'h7C, {1'b1, first}, 16'h8C31);
+
+    // stuck range winner 5, transient cell way 3
+    set_range(0, 5, second, FULL_MASK, make_target(1, 1, 9, 6, 4'h5), 1'b1);
+    set_cell(0, 3, second, make_target(0, 0, 4, 17, 0), 1'b1);
+
+    // transient range winner 6, stuck cell way 1
+    set_range(0, 6, third, FULL_MASK, make_target(0, 1, 12, 2, 4'h9), 1'b1);
+    set_cell(0, 1, third, make_target(1, 0, 7, 30, 4'h1), 1'b1);
+
+    align(0, 0);
+    open_row(0, first);
+    cursor[0] += 6;
+    write_now(0, first, 8);
+    write_now(0, second, 8);
+    write_now(0, third, 8);
+    quiet_subchannel(0);
+    reg_read(ADDRESS_LOG_DATA + 16'h4, rdata);
+    env.expect_equal("LOG_DATA1 bits 31 to 17 of the write to 56091A56", rdata & 32'hFFFE_0000, 32'h80A8_0000);
+    while (env.log_model.entries.size() > 0) begin
+      drain_record(4, 1'b1);
+    end
+    check_log_state();
+    check_counters(0);
   endtask
 
   initial begin
@@ -2704,6 +3307,7 @@ module potto_mfi_tb;
     apb_disturbed = 0.0;
     apb_strict = 1'b0;
     apb_reset_samples = 0;
+    pclk_count = 0;
     ts_sync_on_release = 1'b0;
     ts_after_release = 0;
     ts_sync_cycles = 0;
