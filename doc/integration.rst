@@ -236,8 +236,9 @@ In shift mode all three must be held at 1.
      - APB accesses are refused until the core is out of reset. The
        timestamp runs on.
    * - ``rst_apb_n``
-     - The slave ignores ``apb_psel`` and drives its outputs at 0, and
-       samples ``apb_psel`` from the third ``pclk`` edge after the pin rises.
+     - The slave ignores ``apb_psel``, drives its outputs at 0 from the
+       second ``pclk`` edge, and samples ``apb_psel`` from the third ``pclk``
+       edge after the pin rises.
      - Traffic, injection, registers and the log are unchanged. An access in
        progress takes full effect or none.
    * - ``rst_ts_n``

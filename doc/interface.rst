@@ -247,8 +247,8 @@ command, whatever its ``cs_n`` and CA bits are. A two-cycle command that starts
 in phase 1 ends in phase 0 of the next core cycle.
 
 In the table, CA bit i of phase p is ``ca[14p + i]``, and 1 is H. BG is the
-bank group, BA the bank, R the row and C the column. CA5 and the chip-ID bits
-CA13 to CA11 of the first cycle are ignored.
+bank group, BA the bank, R the row and C the column. The chip-ID bits CA13 to
+CA11 of the first cycle, and its CA5 for every command but ACT, are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -690,7 +690,7 @@ Software clears
 ---------------
 
 ``OVERLAY_CLEAR`` clears one way of one set, or every set of the subchannel. A
-clear writes the tag invalid and leaves the slots. A single clear completes on
+clear writes the tag word 0 and leaves the slots. A single clear completes on
 APB once its tag write is done. A clear of all sets walks through the 256 sets,
 clearing both ways of a set at a time in cycles that lookups and write-backs
 leave free. Its APB access completes only when the walk has ended, which takes
@@ -711,8 +711,8 @@ subchannel writes zero to all 256 sets of its four cell ways and its two tag
 ways. The walk uses only cycles that no lookup needs, and ends within 520 core
 cycles. While it runs, the walk-busy bit of the subchannel in ``STATUS`` is 1,
 lookups in the cell table and overlay miss (range descriptors still work),
-every stuck hit is refused, and APB accesses to the cell table, the overlay
-window and ``OVERLAY_CLEAR`` wait. Other register accesses proceed.
+every stuck hit is refused, and ``ENTRY`` reads and writes, ``TARGET`` reads,
+overlay reads and ``OVERLAY_CLEAR`` writes wait. Other accesses proceed.
 
 
 Fault queue and read matching
@@ -881,10 +881,10 @@ Event log
 ---------
 
 The log holds 512 records in two SRAM banks. Entry i is in bank i mod 2 at row
-i/2. When both subchannels write a record in the same cycle, sc0 takes the
-lower entry and both are stored. A record that finds the log full is dropped
-and adds one to ``LOG_DROPPED``. When one entry is left, sc0's record is stored
-and sc1's is dropped.
+i/2. Records are stored in the order of the core cycle in which their command's
+last CA phase is in the host input register, sc0's first within a cycle. A
+record that finds the log full is dropped and adds one to ``LOG_DROPPED``. When
+one entry is left, sc0's record is stored and sc1's is dropped.
 
 Software reads the record at the read pointer through ``LOG_DATA0`` to
 ``LOG_DATA3`` (words 0 to 3). These reads have no side effect. A write to
@@ -899,7 +899,8 @@ The timestamp is a 48-bit count of ``clk_ts`` cycles. At each ``clk_ts`` edge
 it loads 0 when ``ts_sync`` is 1 and counts up by one otherwise. It crosses into
 the core in Gray code, and the core takes a value when two consecutive samples
 agree. ``ts_valid`` is 1 once the ``clk_ts`` domain is out of reset and the
-core has taken a value since.
+core has taken a value since. Until ``clk_ts`` has run with ``rst_ts_n``
+asserted, ``ts_valid`` and the timestamps of records are undefined.
 
 A Gray register follows the counter one ``clk_ts`` cycle later. Each of its
 bits passes a two-flop synchronizer, the core takes a sample only when it
@@ -1189,10 +1190,11 @@ The slave follows APB3. An access has a setup phase and an access phase, and
 ``apb_pready`` is 0 in the access phase until the cycle that completes it. The
 number of wait states varies, because each access crosses into the core and
 back. An access that waits for nothing completes within 8 ``pclk`` cycles of
-its setup phase. A cell-table or overlay access also waits for a free SRAM
-cycle, which comes within four core cycles, and for the clear walk after a
-reset. An ``OVERLAY_CLEAR`` write with bit 31 set waits for its own walk, at
-most 520 core cycles.
+its setup phase. An ``ENTRY`` read or write, a ``TARGET`` read, an overlay read
+and an ``OVERLAY_CLEAR`` write also wait for a free SRAM cycle, which comes
+within four core cycles, and for the clear walk after a reset. An
+``OVERLAY_CLEAR`` write with bit 31 set waits for its own walk, at most 520
+core cycles.
 
 An access is refused with ``apb_pslverr`` = 1 in its completing cycle when its
 address is not mapped, when it writes the overlay window, when it writes
@@ -1210,11 +1212,15 @@ then takes the next request. An access cut short by ``rst_apb_n`` therefore
 takes full effect or none, and its completion is never reported as that of a
 later access.
 
-The slave refuses accesses while it sees the core in reset. After a core reset
-the core side reports that it is out of reset only once it has seen the
-request low. A request that was waiting when the reset came is therefore
-always refused, however short the reset pulse was, and the two sides never
-wait on each other.
+The slave refuses accesses while it sees the core in reset. Every core reset,
+however short, also toggles a notice that the slave echoes back, and the
+slave refuses the access that it has in progress when it sees the notice,
+unless the core side answered it before the reset. After a core reset the core
+side takes a request only once it has seen the echo and then the request low,
+and an answer that it gave before the reset is kept until the slave has taken
+it. An access whose setup phase is sampled while ``rst_core_n`` is low is
+therefore refused, a refused access never takes effect, and the two sides never
+wait on each other. The figures are in `Resets`_.
 
 
 Resets
@@ -1241,18 +1247,22 @@ released in any order and at any time.
        passed on and DIMM
        read data are dropped. DIMM outputs are idle (``cs_n`` all 1,
        ``wrdata_en`` 0), and host ``rddata_valid`` is 0.
-     - APB accesses are refused. An access in progress when the reset is
-       asserted is refused within three ``pclk`` cycles, unless it has
-       already completed, and no effect of it remains. The timestamp runs on.
+     - APB accesses are refused. An access in progress at the assertion
+       completes with the core side's answer if that answer came before the
+       assertion, and is otherwise refused with no effect. It completes at
+       one of the first five ``pclk`` edges after the assertion, and a
+       refusal at the fourth or fifth. An access made before ``clk_core``
+       has first run is refused, or waits until ``clk_core`` runs. The
+       timestamp runs on.
      - The port registers accept traffic from the third ``clk_phy`` edge
-       after the pin rises. The clear walk runs. APB accesses are served once
-       the slave sees the core out of reset, within four ``pclk`` cycles
-       after the pin rises, or within eight when an access was waiting at the
+       after the pin rises. The clear walk runs. An APB access whose setup
+       phase is sampled from the fifth ``pclk`` edge after the pin rises is
+       served, or from the seventh when an access was in progress at the
        reset.
    * - ``rst_apb_n``
      - The APB slave and its side of the handshake reset. The slave ignores
-       ``apb_psel`` and drives ``apb_pready``, ``apb_pslverr`` and
-       ``apb_prdata`` at 0.
+       ``apb_psel`` and drives ``apb_pready`` and ``apb_pslverr`` at 0 from
+       the first ``pclk`` edge, and ``apb_prdata`` from the second.
      - Traffic, injection, registers (``INJECT`` too) and the log are
        unchanged. An access in progress takes full effect or none.
      - The slave samples ``apb_psel`` from the third ``pclk`` edge after the
@@ -1279,8 +1289,10 @@ The table gives the outcome wherever two requests can meet on one address or
 resource. An APB access and a command meet when the command's first cycle is
 at the host input pins between 16 core cycles before the ``pclk`` edge at which
 the slave first samples ``apb_psel`` at 1 for the access and the ``pclk`` edge
-that completes it. Outside that window they take effect in the order of time.
-Within it the order is free unless the table says otherwise.
+that completes it. A burst, or a stale drop, meets an access when its phase at
+the DIMM input pins lies in the same window. Outside that window they take
+effect in the order of time. Within it the order is free unless the table says
+otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -1345,7 +1357,8 @@ Within it the order is free unless the table says otherwise.
      - Write that clears and an increment
      - The increment is kept or lost.
    * - Log banks
-     - Records of both subchannels in one cycle
+     - Records of both subchannels whose commands' last CA phases are in the
+       host input registers in one core cycle
      - Both are stored, sc0 in the lower entry. With one entry left, sc0's is
        stored and sc1's dropped.
    * - Log entry
@@ -1357,7 +1370,9 @@ Within it the order is free unless the table says otherwise.
        arrives at an empty log.
    * - APB
      - Access and ``rst_core_n``
-     - As in `Resets`_. The access is refused, or has completed before.
+     - As in `Resets`_. An access that the core side answered before the
+       reset completes with that answer, and every other access in progress
+       is refused with no effect.
    * - APB
      - Access and ``rst_apb_n``
      - The access takes full effect or none, and is never reported as done to

@@ -339,6 +339,22 @@ period (0.333 ns at 1.5 GHz, 0.3125 ns at 1.6 GHz), so that their arrivals
 spread over less than one core cycle after tree skew, and two agreeing samples
 are never a mixture of two counts.
 
+Beside the APB request and acknowledge runs a reset notice. The bridge's
+``core_epoch`` flop has no reset, and in every cycle of a core reset it takes
+the opposite of the slave's echo. A core reset therefore toggles it unless an
+earlier toggle is still on its way, and a long reset toggles it again each time
+the echo returns. The slave echoes a toggle one edge after it sees it and
+refuses the access that it then has in progress, unless the acknowledge has
+come. The bridge takes requests again only after it has seen the echo and then
+the request low. The synchronized core-alive level alone misses a core reset
+shorter than a ``pclk`` cycle, so a refused access could take effect, or an
+access made in the pulse be served. The acknowledge has no reset either and
+falls only with the request, so an answer given before a core reset, or
+registered at its first edge together with the write that it answers, still
+reaches the slave. A descriptor's target lands two cycles after its enable,
+through two steps that have no reset, so a control write answered at a core
+reset keeps its target.
+
 In shift mode the test clock drives all four clock pins, ``scan_en`` is 1,
 and the reset pins are held inactive. The clock gates pass the clock through
 their test enable.
@@ -353,7 +369,9 @@ timestamp synchronizer ``rst_ts_n``. A synchronizer asserts its output at once
 and releases it two edges of its clock after the pin rises. Its two flops keep
 an asynchronous clear and stay off the scan chains. Every other flop resets
 synchronously from its domain's synchronizer, so that it maps to the scan flop
-(SDFH), which has no reset pin. Flops that carry only data have no reset.
+(SDFH), which has no reset pin. Flops that carry only data have no reset, nor
+have the APB bridge's reset notice and acknowledge and the two steps of a
+descriptor's target write (see `Clocking`_).
 
 After ``rst_core_n`` rises, the phy synchronizer releases at a ``clk_phy``
 edge that comes T/4 after a ``clk_core`` edge. Whatever the release time, the
