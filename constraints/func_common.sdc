@@ -85,6 +85,13 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_core]
 set_max_delay -ignore_clock_latency 10000.0 -from [get_clocks clk_core] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks pclk]
 
+# The acknowledge, the core-alive flag and the core reset notice reach their pclk synchronizers in
+# half a core period, as the Gray bits do. An answer is registered at least a core cycle before the
+# notice of a reset that follows it, so the slave sees the answer first, and the notice arrives
+# within the pclk edges that the interface gives.
+set_max_delay -ignore_clock_latency [expr {$core_period / 2.0}] -from [get_clocks clk_core] \
+  -to [get_cells {u_apb.u_sync_ack.stage1* u_apb.u_sync_alive.stage1* u_apb.u_sync_epoch.stage1*}]
+
 # timestamp crossing
 # Every Gray bit and the running flag have their own synchronizer. Half a core period keeps the
 # bits' arrivals within one core cycle even after tree skew, so two agreeing samples hold one value.

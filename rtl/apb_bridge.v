@@ -1,6 +1,7 @@
 module apb_bridge (
   input  wire        clk_core,
   input  wire        rst_core_sync_n,
+  input  wire        rst_apb_core_n,
   input  wire        req,
   input  wire        req_write,
   input  wire [15:2] req_addr,
@@ -51,13 +52,26 @@ module apb_bridge (
     .q   (echo_sync)
   );
 
-  // reset notice to the pclk side. the epoch has no reset of its own: in a
-  // core reset it turns to the opposite of the echo, which toggles it each
-  // time the slave has echoed it. the core side takes requests again only
-  // after the echo and a low request, so the slave has refused whatever it had
-  // in progress at the reset.
+  // reset notice to the pclk side. the notice takes a core reset two edges
+  // late, so any answer registered at the reset's first edges reaches the
+  // slave ahead of it. the epoch has no core reset: in a core reset it turns
+  // to the opposite of the echo, which toggles it each time the slave has
+  // echoed it. an apb reset clears it with the echo, so the two start from
+  // known values. the core side takes requests again only after the echo and
+  // a low request, so the slave has refused whatever it had in progress at
+  // the reset.
+  reg notice_rst_1;
+  reg notice_rst_n;
+
   always @(posedge clk_core) begin
-    if (!rst_core_sync_n) begin
+    notice_rst_1 <= rst_core_sync_n;
+    notice_rst_n <= notice_rst_1;
+  end
+
+  always @(posedge clk_core) begin
+    if (!rst_apb_core_n) begin
+      core_epoch <= 1'b0;
+    end else if (!notice_rst_n) begin
       core_epoch <= ~echo_sync;
     end
   end
@@ -119,14 +133,33 @@ module apb_bridge (
   //
   // core_alive rises once req is seen low, and armed once it is seen low after
   // the reset notice was echoed, so a request that the slave refused at the
-  // reset is never taken
+  // reset is never taken. armed clears at the reset's first edge and stays
+  // clear until the notice has gone out, while core_alive falls only with the
+  // notice, behind any answer.
   reg echoed;
+
+  wire handshake_run = rst_core_sync_n & notice_rst_n;
+
+  always @(posedge clk_core) begin
+    if (!notice_rst_n) begin
+      core_alive <= 1'b0;
+    end else if (rst_core_sync_n) begin
+      core_alive <= core_alive | ~req_sync;
+    end
+  end
+
+  always @(posedge clk_core) begin
+    if (!handshake_run) begin
+      echoed <= 1'b0;
+      armed <= 1'b0;
+    end else begin
+      echoed <= echoed | notice_echoed;
+      armed <= (armed | (echoed & ~req_sync)) & ~accept;
+    end
+  end
 
   always @(posedge clk_core) begin
     if (!rst_core_sync_n) begin
-      core_alive <= 1'b0;
-      echoed <= 1'b0;
-      armed <= 1'b0;
       busy <= 1'b0;
       decode <= 1'b0;
       local_ack <= 1'b0;
@@ -134,9 +167,6 @@ module apb_bridge (
       sc0_reg_req <= 1'b0;
       sc1_reg_req <= 1'b0;
     end else begin
-      core_alive <= core_alive | ~req_sync;
-      echoed <= echoed | notice_echoed;
-      armed <= (armed | (echoed & ~req_sync)) & ~accept;
       busy <= accept | (busy & ~answer);
       decode <= accept;
       local_ack <= decode & (sel_global | sel_none);

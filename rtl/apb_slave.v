@@ -45,26 +45,32 @@ module apb_slave (
 
   // core reset notice: the epoch toggles at a core reset that this side has
   // already echoed, however short the pulse, so a change means a core reset
-  // since the last edge
+  // since the last edge. an apb reset clears the echo here and the epoch in
+  // the core, so until the two first agree a difference can be that clear in
+  // transit, and it only holds a new access for an edge.
+  reg echo_synced;
+
   always @(posedge pclk) begin
     if (!rst_apb_sync_n) begin
       core_echo <= 1'b0;
+      echo_synced <= 1'b0;
     end else begin
       core_echo <= epoch_sync;
+      echo_synced <= echo_synced | (epoch_sync == core_echo);
     end
   end
 
-  wire core_reset_seen = epoch_sync ^ core_echo;
+  wire epoch_moved = epoch_sync ^ core_echo;
+  wire core_reset_seen = epoch_moved & echo_synced;
 
-  // a new request waits until the previous acknowledge has fallen, and for
-  // one edge while a core reset notice is echoed
+  // a new request waits until the previous acknowledge has fallen
   wire start = apb_psel & ~apb_pready & ~req & ~ack_sync;
 
   wire finish = req & ack_sync;
 
-  // refused while the core side is in reset, and in progress at a core reset
-  // that the core side had not answered
-  wire refuse = ((start & ~alive_sync) | (req & (~alive_sync | core_reset_seen))) & ~finish;
+  // refused while the core side is in reset, and at a core reset notice
+  // unless the core side answered first
+  wire refuse = (start | req) & (~alive_sync | core_reset_seen) & ~finish;
 
   wire complete = finish | refuse;
 
@@ -74,7 +80,7 @@ module apb_slave (
       apb_pready <= 1'b0;
       apb_pslverr <= 1'b0;
     end else begin
-      req <= req ? ~complete : start & alive_sync & ~core_reset_seen;
+      req <= req ? ~complete : start & alive_sync & ~epoch_moved;
       apb_pready <= complete;
       apb_pslverr <= finish ? ack_err : refuse;
     end

@@ -53,6 +53,7 @@ module potto_mfi #(
   wire rst_core_sync_n;
   wire rst_phy_sync_n;
   wire rst_apb_sync_n;
+  wire rst_apb_core_n;
   wire rst_ts_sync_n;
 
   reset_sync u_rst_core (
@@ -71,6 +72,13 @@ module potto_mfi #(
     .clk    (pclk),
     .arst_n (rst_apb_n),
     .rst_n  (rst_apb_sync_n)
+  );
+
+  // the apb reset in the core domain clears the bridge's reset notice
+  reset_sync u_rst_apb_core (
+    .clk    (clk_core),
+    .arst_n (rst_apb_n),
+    .rst_n  (rst_apb_core_n)
   );
 
   reset_sync u_rst_ts (
@@ -238,6 +246,7 @@ module potto_mfi #(
   apb_bridge u_bridge (
     .clk_core        (clk_core),
     .rst_core_sync_n (rst_core_sync_n),
+    .rst_apb_core_n  (rst_apb_core_n),
     .req             (req),
     .req_write       (req_write),
     .req_addr        (req_addr),

@@ -26,7 +26,7 @@ module subchannel #(
   input  wire         reg_write,
   input  wire [15:0]  reg_addr,
   input  wire [31:0]  reg_wdata,
-  output reg          reg_ack,
+  output wire         reg_ack,
   output reg  [31:0]  reg_rdata,
   output reg          reg_err,
 
@@ -307,6 +307,7 @@ module subchannel #(
   wire overlay_clear = window_register & reg_write & (offset == 5'd7);
 
   wire range_read = window_range & range_mapped & ~reg_write;
+  wire range_write = window_range & range_mapped & reg_write;
   wire cell_req = reg_req & window_cell;
   wire overlay_req = reg_req & ((window_overlay & overlay_mapped) | overlay_clear);
   wire direct = reg_req & ~window_cell & ~(window_overlay & overlay_mapped) & ~overlay_clear & ~range_read;
@@ -321,7 +322,7 @@ module subchannel #(
       desc_write <= 1'b0;
       desc_read <= 1'b0;
     end else begin
-      desc_write <= reg_req & reg_write & window_range & range_mapped;
+      desc_write <= reg_req & range_write;
       desc_read <= reg_req & range_read;
     end
   end
@@ -562,13 +563,19 @@ module subchannel #(
   wire direct_err = (window_register & ~register_mapped) | (window_range & ~range_mapped) | window_overlay | latency_refused;
   wire [31:0] direct_rdata = {32{window_register & ~reg_write}} & register_rdata;
 
+  // a descriptor write is answered by the flop that enables it, so a core
+  // reset can never take one without the other
+  reg answered;
+
   always @(posedge clk_core) begin
     if (!rst_core_sync_n) begin
-      reg_ack <= 1'b0;
+      answered <= 1'b0;
     end else begin
-      reg_ack <= direct | desc_read | cell_ack | overlay_ack;
+      answered <= (direct & ~range_write) | desc_read | cell_ack | overlay_ack;
     end
   end
+
+  assign reg_ack = answered | desc_write;
 
   always @(posedge clk_core) begin
     if (direct) begin
