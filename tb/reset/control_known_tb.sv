@@ -209,10 +209,15 @@ module control_known_tb;
     apb_pwdata = 'x;
   endtask
 
+  string order;
+
   initial begin
     checking = 1'b0;
     unknown = 0;
     samples = 0;
+    if (!$value$plusargs("order=%s", order)) begin
+      order = "together";
+    end
     rst_core_n = 1'b0;
     rst_apb_n = 1'b0;
     rst_ts_n = 1'b0;
@@ -224,13 +229,53 @@ module control_known_tb;
     apb_pwdata = 'x;
     idle_ports();
 
-    // every output takes its reset value within a few edges of its clock
-    #(4 * PCLK_NS);
-    checking = 1'b1;
-    #(16 * PCLK_NS);
-    rst_core_n = 1'b1;
-    rst_apb_n = 1'b1;
-    rst_ts_n = 1'b1;
+    // power-up: the resets together, the core's before the others, the others before the
+    // core's, or all of them for a few ns only. every output takes its reset value within a few
+    // edges of its clock once each reset has been applied.
+    case (order)
+      "core_first": begin
+        rst_apb_n = 1'b1;
+        rst_ts_n = 1'b1;
+        #100.0;
+        rst_core_n = 1'b1;
+        #100.0;
+        rst_apb_n = 1'b0;
+        rst_ts_n = 1'b0;
+        #100.0;
+        rst_apb_n = 1'b1;
+        rst_ts_n = 1'b1;
+        #(4 * PCLK_NS);
+        checking = 1'b1;
+      end
+      "apb_first": begin
+        rst_core_n = 1'b1;
+        #100.0;
+        rst_apb_n = 1'b1;
+        rst_ts_n = 1'b1;
+        #100.0;
+        rst_core_n = 1'b0;
+        #100.0;
+        rst_core_n = 1'b1;
+        #(4 * PCLK_NS);
+        checking = 1'b1;
+      end
+      "short": begin
+        #3.0;
+        rst_core_n = 1'b1;
+        rst_apb_n = 1'b1;
+        rst_ts_n = 1'b1;
+        #(4 * PCLK_NS);
+        checking = 1'b1;
+      end
+      default: begin
+        #(4 * PCLK_NS);
+        checking = 1'b1;
+        #(16 * PCLK_NS);
+        rst_core_n = 1'b1;
+        rst_apb_n = 1'b1;
+        rst_ts_n = 1'b1;
+      end
+    endcase
 
     // registers and a table access during the clear walk
     core_cycles(20);
@@ -269,7 +314,7 @@ module control_known_tb;
     apb_access(1'b0, 16'h0000, 32'd0);
     core_cycles(20);
 
-    $display("%0d samples of the control outputs after reset, %0d unknown", samples, unknown);
+    $display("%0d samples of the control outputs after reset (power-up order %s), %0d unknown", samples, order, unknown);
     if (unknown != 0) begin
       $error("CONTROL OUTPUTS FAIL: %0d unknown samples", unknown);
     end else begin
