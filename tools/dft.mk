@@ -104,23 +104,36 @@ shift_sim_case: $(DFT_CELLS) $(FLOW_DIR)/stitch.v $(FLOW_DIR)/scan_chains.txt
 define reset_run
 status=0; \
 timeout 300 $(POPPY) sim --timescale 1ns/1ps --top control_known_tb --threads $(THREADS) -GRANGE_DESCRIPTORS=$(RANGE_DESCRIPTORS) \
-  tb/reset/control_known_tb.sv tb/models/*.v $(1) > $(2) 2>&1 || status=$$?; \
+  tb/reset/control_known_tb.sv tb/models/*.v $(1) +order=$(if $(3),$(3),together) > $(2) 2>&1 || status=$$?; \
 grep -E '^(CONTROL OUTPUTS|ERROR|[0-9]+ samples)' $(2); \
 grep -q '^CONTROL OUTPUTS PASS' $(2) && [ $$status -eq 0 ]
 endef
 
+# each power-up order of the resets in its own run
+RESET_ORDERS := together apb_first
+
 reset_xcheck: $(DFT_RTL)
 	@mkdir -p $(DFT_DIR)
-	@$(call reset_run,$(DFT_RTL),$(DFT_DIR)/reset_xcheck.log)
+	@failed=0; for order in $(RESET_ORDERS); do \
+	  ( $(call reset_run,$(DFT_RTL),$(DFT_DIR)/reset_xcheck_$$order.log,$$order) ) || failed=1; \
+	done; [ $$failed -eq 0 ]
 
-# the APB slave with its reset taken out
+# the APB slave with its reset taken out, and the core reset notice without its APB reset, which
+# the order with the APB reset first must show
 reset_xcheck_case:
-	@rm -rf $(DFT_DIR)/cases/reset
-	@mkdir -p $(DFT_DIR)/cases/reset
+	@rm -rf $(DFT_DIR)/cases/reset $(DFT_DIR)/cases/epoch
+	@mkdir -p $(DFT_DIR)/cases/reset $(DFT_DIR)/cases/epoch
 	cp -r rtl $(DFT_DIR)/cases/reset/
+	cp -r rtl $(DFT_DIR)/cases/epoch/
 	patch -d $(DFT_DIR)/cases/reset -p1 --quiet < tests/cases/apb_slave_no_reset.patch
+	patch -d $(DFT_DIR)/cases/epoch -p1 --quiet < tests/cases/epoch_no_apb_clear.patch
 	@if $(call reset_run,$(DFT_DIR)/cases/reset/rtl/*.v,$(DFT_DIR)/cases/reset.log); then \
 	  echo "reset check: passed an APB slave without reset"; exit 1; \
 	elif ! grep -q 'CONTROL OUTPUTS FAIL' $(DFT_DIR)/cases/reset.log; then \
 	  echo "reset check: did not run, see $(DFT_DIR)/cases/reset.log"; exit 1; \
 	else echo "reset check: failed on the APB slave without reset as it must"; fi
+	@if $(call reset_run,$(DFT_DIR)/cases/epoch/rtl/*.v,$(DFT_DIR)/cases/epoch.log,apb_first); then \
+	  echo "reset check: passed a reset notice that the APB reset leaves alone"; exit 1; \
+	elif ! grep -q 'CONTROL OUTPUTS FAIL' $(DFT_DIR)/cases/epoch.log; then \
+	  echo "reset check: did not run, see $(DFT_DIR)/cases/epoch.log"; exit 1; \
+	else echo "reset check: failed on the reset notice that the APB reset leaves alone as it must"; fi
