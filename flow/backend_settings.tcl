@@ -85,6 +85,8 @@ set finish(slvt_limit) 28
 set eco(rounds) 2
 set eco(setup_margin) 0.0
 set eco(hold_margin) 2.0
+# extra external delay on the scan ports in the functional modes, in ps, while the ECO repairs
+set eco(scan_port_margin) 30.0
 # LVT and SLVT cells go back to RVT in these bands of setup slack at SS and 1.6 GHz, in ps, as
 # long as their paths keep eco(vt_slack)
 set eco(vt_bands) {300 200 150 120 100 85 70 60 50 40 30 20 15}

@@ -16,6 +16,26 @@ set_dont_use [get_lib_cells $libs(dont_use)]
 unset_dont_use [get_lib_cells $cts(hold_cells)]
 set_routing_layers -signal $route(signal_layers) -clock $cts(trunk_layers)
 
+# Scan ports in the functional modes. Their pins stand together by the south-east corner and the
+# chains end all over the core, so each scan port's path crosses much of the die. The port budgets
+# follow a reference register at the clock's mean arrival, and with several scenes this session
+# takes another one than a session of one scene does: on r044's database the same scan output
+# read +2.1 ps here and -14.5 ps in the final report, whose reference shares less of the tree with
+# the chain's end. The ECO therefore repairs these ports against eco(scan_port_margin) more
+# external delay.
+foreach mode {func func_6400} {
+  set_mode $mode
+  set core_clock [at_mean_arrival clk_core]
+  set phy_clock [at_mean_arrival clk_phy]
+  set scan_delay [expr {100.0 + $eco(scan_port_margin)}]
+  for {set chain 0} {$chain < 16} {incr chain} {
+    set clock [expr {$chain < 15 ? $core_clock : $phy_clock}]
+    set_input_delay {*}$clock -max $scan_delay [get_ports "scan_in\[$chain\]"]
+    set_output_delay {*}$clock -max $scan_delay [get_ports "scan_out\[$chain\]"]
+  }
+}
+set_mode func
+
 set block [ord::get_db_block]
 extract_parasitics -ext_model_file $finish(rules) -for_timing
 report_timing_summary "routed"
