@@ -84,6 +84,10 @@ patch = "tests/cases/apb_core_reset_notice.patch"
 fails = "bench"
 
 [[fault]]
+patch = "tests/cases/apb_notice_start_deferred.patch"
+fails = "bench"
+
+[[fault]]
 patch = "tests/cases/bridge_ack_at_reset_edge.patch"
 fails = "bench"
 

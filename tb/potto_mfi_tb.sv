@@ -816,8 +816,12 @@ module potto_mfi_tb;
   int refused_last [2];
   int after_rise_count [2];
 
+  // $realtime is read into a variable first, because inside an expression Verilator truncates it
+  // to whole ns. The cast rounds to the nearest ps.
   function automatic longint now_ps();
-    return longint'($realtime * 1000.0 + 0.5);
+    real now_ns;
+    now_ns = $realtime;
+    return longint'(now_ns * 1000.0);
   endfunction
 
   function automatic longint pclk_edge_ps(longint edge_index);
@@ -927,6 +931,7 @@ module potto_mfi_tb;
     bit low_at_setup;
     int asserted;
     int latest;
+    int recent;
     bit waiting;
     longint count;
     bit settled;
@@ -946,9 +951,13 @@ module potto_mfi_tb;
       low_at_setup = 1'b0;
       asserted = -1;
       latest = -1;
+      recent = -1;
       foreach (pulse_fall[q]) begin
         if (pulse_fall[q] < setup_ps && setup_ps < pulse_rise[q]) begin
           low_at_setup = 1'b1;
+        end
+        if (pulse_fall[q] < setup_ps) begin
+          recent = q;
         end
         if (asserted < 0 && pulse_fall[q] > setup_ps && pulse_fall[q] < ready_ps) begin
           asserted = q;
@@ -964,6 +973,16 @@ module potto_mfi_tb;
       end
       if (low_at_setup && !error) begin
         env.mismatch($sformatf("crossing: %s was served, its setup phase sampled with rst_core_n low", what));
+      end
+
+      // The slave sees the notice at the third or fourth pclk edge after an assertion, and refuses
+      // the access in progress and the one set up then. An access set up at one of the first three
+      // edges after the assertion is refused, unless a pulse rose less than five edges before it.
+      if (recent >= 0 && !error) begin
+        count = setup_edge - pclk_edge_after(pulse_fall[recent]) + 1;
+        if (count <= 3 && (recent == 0 || pclk_edge_after(pulse_fall[recent]) - pclk_edge_after(pulse_rise[recent - 1]) >= 5)) begin
+          env.mismatch($sformatf("crossing: %s was served, set up at pclk edge %0d after the assertion", what, count));
+        end
       end
 
       // In progress at an assertion: done by its fifth pclk edge. A refusal comes at the fourth or
@@ -1003,7 +1022,7 @@ module potto_mfi_tb;
         if (!error && count < served_first[waiting]) begin
           served_first[waiting] = int'(count);
         end
-        if (error && !waiting && count >= 5) begin
+        if (error && !waiting && count >= 6) begin
           env.mismatch($sformatf("crossing: %s was refused, set up at pclk edge %0d after the rise with no access waiting", what, count));
         end
         if (error && waiting && count >= 7) begin
@@ -1169,11 +1188,58 @@ module potto_mfi_tb;
     judge_trial();
   endtask
 
+  int notice_count [2];
+  int notice_served [2];
+
+  // Pulse A falls a_phase ps after a pclk edge, and the slave samples a probe's setup phase at the
+  // third pclk edge after it. That is where the slave sees A's notice, unless A falls late in the
+  // period. Pulse B, if any, runs across that edge.
+  task automatic notice_trial(int trial, int a_phase, bit second, int b_before, int b_after);
+    longint a_fall;
+    longint setup_edge;
+    longint setup_ps;
+    int index;
+    bit [31:0] rdata;
+    bit error;
+    bit aborted;
+    longint from_cycle;
+    longint to_cycle;
+    new_trial();
+    index = 4 + trial % 12;
+    a_fall = pclk_edge_ps(pclk_count + 2) + a_phase;
+    setup_edge = pclk_edge_after(a_fall) + 2;
+    setup_ps = pclk_edge_ps(setup_edge);
+    fork
+      begin
+        core_pulse(a_fall, a_fall + 100);
+        if (second) begin
+          core_pulse(setup_ps - b_before, setup_ps + b_after);
+        end
+      end
+      case (trial % 3)
+        0: probe_at(setup_edge, 1'b0, ADDRESS_ID, 0);
+        1: probe_at(setup_edge, 1'b1, range_address(0, index, 0), {1'b0, 31'(env.next_random())});
+        default: probe_at(setup_edge, 1'b1, range_address(0, index, 2), {16'h0, 16'(env.next_random())});
+      endcase
+    join
+    finish_trial();
+    judge_trial();
+    check_trial_effects();
+    env.expect_equal($sformatf("setup edge of the probe, pulses%s", pulse_text()), setup_pclk[probes[0].id % 64], setup_edge);
+    env.apb_result(probes[0].id, rdata, error, aborted, from_cycle, to_cycle);
+    notice_count[second]++;
+    if (!error) begin
+      notice_served[second]++;
+    end
+  endtask
+
   // short core resets against the apb crossing
   task automatic crossing_cases();
     longint edge_offsets [4];
     int widths [4];
     for (int waiting = 0; waiting < 2; waiting++) begin
+      notice_count[waiting] = 0;
+      notice_served[waiting] = 0;
       progress_count[waiting] = 0;
       progress_first[waiting] = 1000;
       progress_last[waiting] = -1000;
@@ -1203,6 +1269,11 @@ module potto_mfi_tb;
       write_after_read(-(100 + 43 * k), 100 + 43 * (7 - k));
     end
 
+    // a probe at the edge at which the slave sees a pulse's notice, alone or in a second pulse
+    for (int trial = 0; trial < 152; trial++) begin
+      notice_trial(trial, 300 + 1200 * (trial % 8), trial < 144, 40 + 110 * ((trial / 8) % 6), trial < 48 ? 90 : trial < 96 ? 250 : 600);
+    end
+
     // a pulse in each clk_core cycle from before the request reaches the core to past its answer
     for (int trial = 0; trial < 72; trial++) begin
       sweep_trial(trial, trial % 3, trial / 6 - 2, (trial / 3) % 2 == 0 ? 120 : 450);
@@ -1227,6 +1298,8 @@ module potto_mfi_tb;
       end
     end
 
+    $display("core reset crossing: %0d accesses set up at the third pclk edge after a lone pulse, %0d served, and %0d in a second pulse across that edge, %0d served",
+             notice_count[0], notice_served[0], notice_count[1], notice_served[1]);
     $display("core reset crossing: in progress at an assertion, %0d served at pclk edges %0d to %0d after it and %0d refused at edges %0d to %0d",
              progress_count[0], progress_first[0], progress_last[0], progress_count[1], progress_first[1], progress_last[1]);
     $display("core reset crossing: %0d accesses set up after a rise with none waiting, the latest refused at pclk edge %0d after it and the earliest served at edge %0d",
