@@ -998,3 +998,96 @@ found the three faults below.
        reason for an RTL change at the cause if the flow cannot close it.
      - final reports by class (``setup_classes.rpt``) and sign-off ``slack``
        at 1.6 GHz (runs r039 and r041)
+
+
+Review of the core reset crossing
+=================================
+
+The APB crossing at a core reset was changed for release 1.4: a reset notice
+that the slave must echo, an acknowledge that survives a core reset, and a
+control write whose target lands across one (specification, Clocking). The
+change was reviewed against the requirements, the interface (APB access,
+Resets) and the RTL of the crossing only. The review worked cases edge by edge
+in zero-delay simulation, with transport delays added inside the crossing
+bounds where a case depends on them, and by reasoning where it depends on
+reset-tree skew or metastability. It found the cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - A VALUE or MASK write whose core reset falls between the cycle in
+       which the subchannel answers and the one in which the bridge
+       registers the acknowledge. The value lands, the acknowledge is
+       dropped, and the access is refused with the new value in place.
+     - moderate
+     - The acknowledge takes an answer registered at the reset's first
+       edge, and holds it until the request falls.
+     - bench run reset_core, fault patch ``bridge_ack_at_reset_edge``
+   * - K2
+     - A CONTROL write answered just before a core reset. Its target lands
+       two cycles after its enable, and the reset cancelled it, so the write
+       completed without error and the old target stayed.
+     - minor
+     - The two steps of the target write have no reset.
+     - bench run reset_core, fault patch ``range_target_write_reset``
+   * - K3
+     - Two pulses about 27 ns apart, the second across the pclk edge at
+       which the slave echoes the first one's notice and samples an
+       access's setup phase. The slave only held the access for that edge,
+       the second pulse made no notice of its own, and the access was
+       served although ``rst_core_n`` was low at its setup phase.
+     - moderate
+     - The slave refuses an access whose setup phase it samples at a notice
+       edge.
+     - bench run reset_core, fault patch ``apb_notice_start_deferred``
+   * - K4
+     - In a four-state simulation with the core reset released before the
+       APB reset was applied, the epoch took the unknown echo and kept it,
+       so ``apb_pready`` and ``apb_pslverr`` stayed unknown.
+     - moderate
+     - The APB reset, synchronized into ``clk_core``, clears the epoch while
+       it clears the echo. The core side of the handshake still takes
+       unknown state from a request that the APB reset has not yet cleared,
+       so a four-state simulation must apply ``rst_apb_n`` before or while
+       ``rst_core_n`` is released (integration notes, Resets).
+     - four-state reset check in the orders together and APB first, with
+       the bad case ``epoch_no_apb_clear``
+   * - K5
+     - The bound of 10 ns from ``clk_core`` into ``pclk`` let the acknowledge
+       and the notice arrive in either order, and the notice later than the
+       five pclk edges that the interface gives.
+     - moderate
+     - The acknowledge, core-alive flag and notice are bounded to half a
+       core period into their synchronizers.
+     - sign-off ``slack`` at both grades
+   * - K6
+     - The notice of a first pulse refused an access that was in progress
+       at a second assertion at the third pclk edge after it, earlier than
+       the interface's fourth.
+     - minor
+     - The interface counts such a refusal from the earlier assertion.
+     - bench run reset_core
+   * - K7
+     - With K1's fix, the acknowledge, the core-alive flag and the notice
+       left the core at the same edge. A pclk edge that catches the notice
+       and misses the acknowledge refuses an access that was answered.
+     - minor
+     - The notice and the fall of ``core_alive`` take the core reset two
+       edges late, so any answer leads them by two core cycles, and K5
+       keeps the lead across the crossing.
+     - by reasoning and the review's simulation with a skewed
+       acknowledge; the bench has no delays
+   * - K8
+     - A core reset that reaches the descriptor-write flop and the
+       answer flop at different clock edges writes a value without an
+       answer, or answers a write that does not land.
+     - minor
+     - A descriptor write is answered by the flop that enables it.
+     - by reasoning; the bench has no reset-tree skew

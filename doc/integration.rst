@@ -221,6 +221,13 @@ outputs to take their reset values, and ``rst_core_n`` should stay asserted
 until the PLL has locked. Each reset alone leaves the other domains running.
 In shift mode all three must be held at 1.
 
+A four-state simulation of the block needs ``rst_apb_n`` asserted, with
+``pclk`` running, before or while ``rst_core_n`` is released at power-up.
+Released first, the core side of the APB handshake samples the slave's request
+before it has a value, and keeps unknown state until the next core reset. The
+silicon takes either value of a flop that has not yet been reset, so this
+order matters only to the simulation.
+
 .. list-table::
    :header-rows: 1
    :widths: 16 42 42

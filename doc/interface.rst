@@ -1215,7 +1215,8 @@ later access.
 The slave refuses accesses while it sees the core in reset. Every core reset,
 however short, also toggles a notice that the slave echoes back, and the
 slave refuses the access that it has in progress when it sees the notice,
-unless the core side answered it before the reset. After a core reset the core
+unless the core side answered it before the reset, and an access whose setup
+phase it samples then. After a core reset the core
 side takes a request only once it has seen the echo and then the request low,
 and an answer that it gave before the reset is kept until the slave has taken
 it. An access whose setup phase is sampled while ``rst_core_n`` is low is
@@ -1249,14 +1250,18 @@ released in any order and at any time.
        ``wrdata_en`` 0), and host ``rddata_valid`` is 0.
      - APB accesses are refused. An access in progress at the assertion
        completes with the core side's answer if that answer came before the
-       assertion, and is otherwise refused with no effect. It completes at
-       one of the first five ``pclk`` edges after the assertion, and a
-       refusal at the fourth or fifth. An access made before ``clk_core``
-       has first run is refused, or waits until ``clk_core`` runs. The
-       timestamp runs on.
+       assertion, and is otherwise refused with no effect. Either way it
+       completes by the fifth ``pclk`` edge after the assertion. A refusal
+       comes at the fourth or fifth edge, or sooner when an earlier
+       assertion, less than five edges before the access's setup phase,
+       refuses it. An access whose setup phase is sampled at one of the
+       first three ``pclk`` edges after the assertion is refused, unless an
+       earlier core reset ended less than five edges before the assertion.
+       An access made before ``clk_core`` has first run is refused, or waits
+       until ``clk_core`` runs. The timestamp runs on.
      - The port registers accept traffic from the third ``clk_phy`` edge
        after the pin rises. The clear walk runs. An APB access whose setup
-       phase is sampled from the fifth ``pclk`` edge after the pin rises is
+       phase is sampled from the sixth ``pclk`` edge after the pin rises is
        served, or from the seventh when an access was in progress at the
        reset.
    * - ``rst_apb_n``

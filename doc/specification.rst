@@ -334,26 +334,43 @@ reference article on multicycle constraints between phase-shifted clocks.
 acknowledge that guard it. Every crossing is bounded by a maximum delay with
 clock latency ignored, with hold not checked, and with no clock groups. The
 bound is one period of the destination clock, except for the Gray timestamp
-bits and their running flag into ``clk_core``. These are bounded to half a core
-period (0.333 ns at 1.5 GHz, 0.3125 ns at 1.6 GHz), so that their arrivals
-spread over less than one core cycle after tree skew, and two agreeing samples
-are never a mixture of two counts.
+bits and their running flag into ``clk_core``, and the APB handshake's control
+bits into ``pclk``. These are bounded to half a core period (0.333 ns at 1.5
+GHz, 0.3125 ns at 1.6 GHz). The Gray bits' arrivals then spread over less than
+one core cycle after tree skew, so two agreeing samples are never a mixture of
+two counts. The APB bits' reason follows.
 
 Beside the APB request and acknowledge runs a reset notice. The bridge's
-``core_epoch`` flop has no reset, and in every cycle of a core reset it takes
-the opposite of the slave's echo. A core reset therefore toggles it unless an
-earlier toggle is still on its way, and a long reset toggles it again each time
-the echo returns. The slave echoes a toggle one edge after it sees it and
-refuses the access that it then has in progress, unless the acknowledge has
-come. The bridge takes requests again only after it has seen the echo and then
-the request low. The synchronized core-alive level alone misses a core reset
-shorter than a ``pclk`` cycle, so a refused access could take effect, or an
-access made in the pulse be served. The acknowledge has no reset either and
-falls only with the request, so an answer given before a core reset, or
-registered at its first edge together with the write that it answers, still
-reaches the slave. A descriptor's target lands two cycles after its enable,
-through two steps that have no reset, so a control write answered at a core
-reset keeps its target.
+``core_epoch`` flop has no core reset, and while the bridge's side of the
+notice is in reset it takes the opposite of the slave's echo. A core reset
+therefore toggles it unless an earlier toggle is still on its way, and a long
+reset toggles it again each time the echo returns. The slave echoes a toggle
+one edge after it sees it, and at that edge refuses the access that it has in
+progress, unless the acknowledge has come, and any access whose setup phase it
+samples. The bridge takes requests again only after it has seen the echo and
+then the request low. The synchronized core-alive level alone misses a core
+reset shorter than a ``pclk`` cycle, so a refused access could take effect, or
+an access made in the pulse be served.
+
+The answer must reach the slave ahead of the notice, or the slave could refuse
+a write that has landed. The acknowledge has no reset and falls only with the
+request, and an answer that is registered up to the reset's first edge still
+raises it. The notice, and the fall of ``core_alive``, take the core reset two
+``clk_core`` edges late through two plain flops, while the bridge stops
+accepting at the reset's first edge. The acknowledge, the core-alive flag and
+the notice reach their ``pclk`` synchronizers within half a core period, like
+the Gray bits, so the answer's lead of at least a core cycle survives the
+crossing. A descriptor write is answered by ``desc_write``, the flop that
+enables it, so a reset that reaches different flops at different edges cannot
+take the write without the answer or the answer without the write. Its target
+lands two cycles after its enable, through two steps that have no reset, so a
+control write answered at a core reset keeps its target.
+
+An APB reset clears the echo in ``pclk`` and, through its own synchronizer in
+``clk_core``, the epoch, so the two start from known values in a four-state
+simulation. Until the echo first agrees with the epoch after an APB reset, a
+difference between them can be that clear still crossing, and the slave then
+only holds a new access for an edge.
 
 In shift mode the test clock drives all four clock pins, ``scan_en`` is 1,
 and the reset pins are held inactive. The clock gates pass the clock through
@@ -365,7 +382,9 @@ Resets
 
 Each clock domain has its own ``reset_sync``. The core and phy synchronizers
 both take ``rst_core_n``, the APB synchronizer ``rst_apb_n``, and the
-timestamp synchronizer ``rst_ts_n``. A synchronizer asserts its output at once
+timestamp synchronizer ``rst_ts_n``. A second synchronizer of ``rst_apb_n``
+in ``clk_core`` clears the APB bridge's reset notice. A synchronizer asserts
+its output at once
 and releases it two edges of its clock after the pin rises. Its two flops keep
 an asynchronous clear and stay off the scan chains. Every other flop resets
 synchronously from its domain's synchronizer, so that it maps to the scan flop
@@ -1392,6 +1411,10 @@ constraints set the period once per grade (``constraints/func.sdc`` and
      - 666.7 ps
      - 625.0 ps
    * - Gray timestamp bits and running flag, bound T/2
+     - 333.3 ps
+     - 312.5 ps
+   * - APB acknowledge, core-alive flag and reset notice into ``pclk``,
+       bound T/2
      - 333.3 ps
      - 312.5 ps
    * - Constraints
