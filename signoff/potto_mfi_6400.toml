@@ -13,9 +13,10 @@ sdc = ["constraints/shift.sdc"]
 [power]
 workload = "test=workload +period_ns=0.625"
 
-# release 1.3
+# release 1.4 against the sign-off record of release 1.3 (run r041), power within 2%
 [[goal]]
 figure = "power_mw"
+max = 206.55
 
 [[goal]]
 figure = "hold_slack_ns"
