@@ -199,10 +199,10 @@ The block is timed at the exact quarter period. A static phase error between
 the pins moves every crossing offset by the same amount, and at the 712 port
 latches a late falling edge of ``clk_core`` moves it the other way by as much,
 since the falling edge opens them. The block's trees put the offsets at T/4
-less 12.2 to 39.4 ps at SS and T/4 less 2.9 to 22.1 ps at FF (run r039), the
+less 9.9 to 41.6 ps at SS and T/4 less 0.4 to 24.5 ps at FF (run r045), the
 same at both grades. The offsets therefore stay in their window while the
 phase of ``clk_phy``, less any delay of the falling edge of ``clk_core``, lies
-between 20.6 ps early and 62.9 ps late at the pins, at either grade. At 50%
+between 18.4 ps early and 60.4 ps late at the pins, at either grade. At 50%
 duty this is a limit on the phase alone, and every 1% of duty away from 50%
 takes 6.7 ps (1.5 GHz) or 6.3 ps (1.6 GHz) of it.
 Inside those figures an error still comes off the timing margins, so an
@@ -451,17 +451,17 @@ typical-only views and is an estimate.
    :widths: 40 30 30
 
    * - Figure (sign-off, workload)
-     - DDR5-6000, 1.5 GHz (r040)
-     - DDR5-6400, 1.6 GHz (r041)
+     - DDR5-6000, 1.5 GHz (r046)
+     - DDR5-6400, 1.6 GHz (r047)
    * - Block power
-     - 194.49 mW
-     - 202.50 mW
+     - 194.66 mW
+     - 202.68 mW
    * - of which SRAMs
      - 147.10 mW
      - 151.99 mW
    * - Static drop in the block, VDD and VSS
-     - 1.00% and 1.00%
-     - 1.05% VDD, 1.07% VSS
+     - 1.04% VDD, 1.02% VSS
+     - 1.10% VDD, 1.09% VSS
 
 The IR-drop limit of 3% per rail is shared between the levels, since their
 drops add. The block's grid is designed for at most 2% from its feed points

@@ -1647,12 +1647,18 @@ grade's own constraints and holds them to its own window.
    * - Release 1.3 at FF (run r039, measured)
      - 144.6 to 163.8 ps
      - 134.2 to 153.4 ps
+   * - Release 1.4 at SS (run r045, measured)
+     - 125.1 to 156.8 ps
+     - 114.7 to 146.3 ps
+   * - Release 1.4 at FF (run r045, measured)
+     - 142.2 to 166.3 ps
+     - 131.8 to 155.9 ps
 
 The planned lead keeps the offset 40 ps (SS) and 48 ps (FF) above the lower
 edge of either window. Release 1.2's trees kept 10.8 ps above it at SS and
-66.2 ps below the upper edge at FF, at both grades, and release 1.3's keep
-20.6 ps and 62.9 ps. Release 1.3's offsets also lie inside the band of 106.7
-to 216.25 ps at both grades.
+66.2 ps below the upper edge at FF, at both grades, release 1.3's kept
+20.6 ps and 62.9 ps, and release 1.4's keep 18.4 ps and 60.4 ps. Release
+1.4's offsets also lie inside the band of 106.7 to 216.25 ps at both grades.
 
 Baseline at 1.6 GHz
 -------------------
@@ -1742,8 +1748,8 @@ Layout at both grades
 
 Synthesis and placement now read the 1.6 GHz constraints, and every repair
 behind the tree times the functional mode of each grade and shift together.
-The threshold recovery keeps 15 ps of setup slack at 1.6 GHz. No RTL change
-was needed. The one database gives (runs r039 to r041, measured):
+The threshold recovery keeps 15 ps of setup slack at 1.6 GHz. The one
+database of release 1.4 gives (runs r045 to r047, measured):
 
 .. list-table::
    :header-rows: 1
@@ -1756,29 +1762,29 @@ was needed. The one database gives (runs r039 to r041, measured):
      - +46.4 ps
      - +15.0 ps
    * - Setup slack, sign-off
-     - +41.1 ps
-     - +9.8 ps
+     - +45.4 ps
+     - +14.1 ps
    * - Hold slack, sign-off, worst of every mode and corner
-     - +6.3 ps
-     - +6.3 ps
+     - +6.4 ps
+     - +6.4 ps
    * - Workload power, sign-off
-     - 194.49 mW
-     - 202.50 mW
+     - 194.66 mW
+     - 202.68 mW
    * - Static IR drop, VDD and VSS, sign-off
-     - 1.00%, 1.00%
-     - 1.05% VDD, 1.07% VSS
+     - 1.04%, 1.02%
+     - 1.10% VDD, 1.09% VSS
    * - Crossing offsets, SS to FF
-     - 127.3 to 163.8 ps
-     - 116.9 to 153.4 ps
+     - 125.1 to 166.3 ps
+     - 114.7 to 155.9 ps
    * - Hold and delay cells
-     - 289.88 um², 1.93%
-     - 289.88 um², 1.93%
+     - 367.97 um², 2.42%
+     - 367.97 um², 2.42%
    * - SLVT cells
-     - 6.55%
-     - 6.55%
+     - 6.31%
+     - 6.31%
 
 The clock-gate enables meet 1.6 GHz in this layout: the setup class report
-of every mode and corner lists no failing endpoint (run r039).
+of every mode and corner lists no failing endpoint (run r045).
 
 
 Test

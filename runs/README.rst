@@ -483,3 +483,60 @@ that decided something are beside this table.
      - 92,268
      - 15,040
      - `r042 <r042_release.rst>`_
+   * - r043
+     - 8089958, 92e5ce6
+     - final, release 1.4's first RTL repairs; sign-off timing only at 1.6 GHz on 8089958, 39 of 39
+       items
+     - +7.0 and +8.8 at 1.6 GHz, +7.7 at 1.6 GHz (sign-off, 8089958)
+     - 0
+     - +6.5 (func FF, 8089958)
+     - 0
+     - 0
+     - 94,841 (8089958)
+     - not kept
+     - `r043 <r043_layout_repairs.rst>`_
+   * - r044
+     - b374b60
+     - final, the reviewed crossing; final check FAIL on three scan outputs at 1.6 GHz, sign-off
+       timing only at 1.6 GHz 39 of 39 items
+     - -14.5 at 1.6 GHz, +27.2 at 1.5 GHz; +14.1 at 1.6 GHz (sign-off)
+     - -24.2 at 1.6 GHz
+     - +5.9 (shift FF)
+     - 0
+     - 0
+     - 94,189
+     - 15,224
+     - `r044 <r044_layout_review.rst>`_
+   * - r045
+     - 77450a8
+     - final, the ECO with 30 ps more external delay on the scan ports; every final check passes
+     - +15.0 at 1.6 GHz, +46.4 at 1.5 GHz
+     - 0
+     - +5.9 (shift FF)
+     - 0
+     - 0
+     - 94,189
+     - 15,224
+     - `r045 <r045_layout.rst>`_
+   * - r046
+     - 9d94d22 (layout of r045)
+     - whole sign-off at 1.5 GHz with the record, SIGNOFF PASS, every goal met
+     - +45.4 (sign-off)
+     - 0
+     - +6.4 (sign-off, func FF)
+     - 0
+     - 0
+     - 94,189
+     - 15,224
+     - `r046 <r046_signoff_1500.rst>`_
+   * - r047
+     - 9d94d22 (layout of r045)
+     - whole sign-off at 1.6 GHz with the record, SIGNOFF PASS, every goal met; own checks pass
+     - +14.1 at 1.6 GHz (sign-off)
+     - 0
+     - +6.4 (sign-off, func FF)
+     - 0
+     - 0
+     - 94,189
+     - 15,224
+     - `r047 <r047_signoff_1600.rst>`_

@@ -6,7 +6,7 @@ tree stage at c9e2e04, whose changes to the back-end settings were comments only
 the same figures in every final report and in the ECO log's timing summaries. This
 is the database that the sign-off runs r040 (1.5 GHz) and r041 (1.6 GHz) sign off.
 
-.. image:: layout.png
+.. image:: layout_release_1.3.png
 
 Cause. Release 1.2's layout misses 1.6 GHz by 12.1 ps in sign-off and by 19.5 ps in the flow's
 timing, spread over every class of path, because its threshold recovery kept only 30 ps at

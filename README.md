@@ -13,91 +13,98 @@ for DDR5-6000 and 1.6 GHz for DDR5-6400.
 
 | release | commit | run records | rebuilt by |
 |---|---|---|---|
+| 1.4 | 9d94d22 | r043 and r044 (layouts of the repairs), r045 (layout), r046 and r047 (whole sign-off of each grade with the record) | `make THREADS=8 SIGNOFF_JOBS=8 signoff` at that commit |
 | 1.3 | 8b4c015 | r038 (release 1.2 at 1.6 GHz), r039 (layout), r040 and r041 (whole sign-off of each grade with the record), r042 (release run of that commit) | `make THREADS=8 SIGNOFF_JOBS=8 release` at that commit |
 | 1.2 | a68c35d | r034 and r035 (layout), r036 (whole sign-off with the record), r037 (release run of that commit) | `make THREADS=8 SIGNOFF_JOBS=7 release` at that commit |
 | 1.1 | f890b90 | r023 (the ECO on the 1.0 database), r024 (its whole sign-off with the record), r025 (release run) | the same command at that commit, which builds 1.0 and the ECO on it |
 | 1.0 | ddaa6c8 | r019 (whole sign-off with the record), r021 (release run) | `make THREADS=8 release` at that commit |
 
 Each release is the commit of main given in this table, and where tags carry it is also tagged
-(`v1.0`, `v1.1`, `v1.2`, `v1.3`). Releases 1.0, 1.1 and 1.2 are rebuilt from their own commits,
-in a fresh clone with an empty build folder; main no longer builds their databases.
+(`v1.0` to `v1.4`). Releases 1.0 to 1.3 are rebuilt from their own commits, in a fresh clone
+with an empty build folder; main no longer builds their databases. No earlier ECO or metal change
+stands in the tree: each release's layout is built whole by its own flow.
 
 ## Status
 
-Release 1.3 (8b4c015, tagged `v1.3`) is signed off at both grades: the release run r042 from a
-fresh clone of that commit rebuilt the same layout and gave SIGNOFF PASS at the release bars in
-both configurations, with the project's own checks passing. CI passed on the commit that records
-that run, a20e42b, in 1,974 s (r042).
+Release 1.4 (9d94d22, tagged `v1.4`) is signed off at both grades: the whole sign-off of
+r045's layout gave SIGNOFF PASS at 1.5 GHz (r046: setup +45.4 ps, hold +6.4 ps, 194.66 mW) and
+at 1.6 GHz (r047: setup +14.1 ps, hold +6.4 ps, 202.68 mW), with every goal met and the project's own
+checks passing. `signoff/pending` is empty. No release run from a fresh clone was made for 1.4.
 
-Release 1.3 adds the DDR5-6400 speed grade. The same RTL and floorplan as release 1.2 are laid
-out again with synthesis, placement and every repair aimed at 1.6 GHz, and the one database is
-signed off twice: at 1.5 GHz against every target of the requirements (`signoff/potto_mfi.toml`)
-and at 1.6 GHz against the same targets with the faster clocks (`signoff/potto_mfi_6400.toml`).
-The outline and every pin are those of releases 1.1 and 1.2. The whole sign-off of each grade
-passed with the record: r040 at 1.5 GHz with setup +41.1 ps and hold +6.3 ps, and r041 at
-1.6 GHz with setup +9.8 ps and hold +6.3 ps. The workload takes 194.49 mW at 1.5 GHz, under
-release 1.2's 194.87 mW, and 202.50 mW at 1.6 GHz. No RTL change was needed: release 1.2's
-layout missed 1.6 GHz by 12.1 ps in sign-off (r038), most endpoints by the margin that its
-power recovery had given back, and the retargeted flow closed it with 15 ps to spare in its own
-timing. `signoff/pending` is empty.
+Release 1.4 repairs four faults of release 1.3's RTL and adds one missing check, and lays the
+block out again from synthesis with the floorplan, pins, grid and tree of release 1.3:
 
-The RTL is frozen at commit 5e0cf9d; releases 1.2 and 1.3 change it only by the fold-in of
-release 1.1, whose reasons are the design review's rows A1 to A10. The outline at freeze,
-220.0 x 220.05 um at 62.1%, is derived in the specification (Size estimate, Outline at RTL
-freeze). After freeze, an RTL change needs a reason from a report, a review or a failing test.
+- The APB crossing learns of every core reset, however short, through a notice that the slave
+  must echo. An access in progress at a core reset completes with the core side's answer if
+  that came first and is otherwise refused with no effect, and an access made during the pulse
+  is refused (interface, APB access and Resets). A review of the change found eight cases, each
+  mended and covered (design review, Review of the core reset crossing).
+- A write's record counts only stuck range and cell hits.
+- The cell-table staging register resets to 0.
+- Queue entries are matched against the `READ_LATENCY` of the moment.
+- The final check holds the final database's SLVT share to 28%.
+
+The testbench has a test of each fault that fails on release 1.3's RTL, and eleven fault patches,
+each caught by the bench in sign-off. The interface now states what the design does where it
+was silent or wrong (APB outputs in an APB reset, ignored CA5, overlay clears, the accesses that
+wait for the clear walk, the log order, meeting windows for bursts, and stopped clocks).
+
+The RTL was frozen at commit 5e0cf9d. Release 1.2 folded in release 1.1's change, whose reasons
+are the design review's rows A1 to A10, and release 1.4's changes each have a failing test. The
+outline at freeze, 220.0 x 220.05 um at 62.1%, is derived in the specification (Size estimate,
+Outline at RTL freeze). After freeze, an RTL change needs a reason from a report, a review or a
+failing test.
 
 ## Targets and results
 
-Flow figures come from r039, the database that the committed flow builds; sign-off figures come
-from r040 (1.5 GHz) and r041 (1.6 GHz), the whole sign-off runs on that database.
+Flow figures come from r045, the database that the committed flow builds; sign-off figures come
+from r046 (1.5 GHz) and r047 (1.6 GHz), the whole sign-off runs on that database.
 
 | target (Potto-MFI requirements) | limit | DDR5-6000, 1.5 GHz | DDR5-6400, 1.6 GHz | run |
 |---|---|---|---|---|
-| clock | 666.7 ps and 625 ps | met: sign-off setup +41.1 ps, 39 of 39 items; flow +46.4 ps | met: sign-off setup +9.8 ps, 39 of 39 items; flow +15.0 ps | r039, r040, r041 |
-| hold at SS, TT, FF, both modes | no negative slack | +6.3 ps (func FF) in sign-off | +6.3 ps in sign-off | r040, r041 |
-| throughput | 1 BL16 burst per subchannel in 4 cycles | 4.00 cycles per burst | the same, counted in cycles | bench run workload, r040, r041 |
+| clock | 666.7 ps and 625 ps | met: sign-off setup +45.4 ps, 39 of 39 items; flow +46.4 ps | met: sign-off setup +14.1 ps, 39 of 39 items; flow +15.0 ps | r045, r046, r047 |
+| hold at SS, TT, FF, both modes | no negative slack | +6.4 ps (func FF) in sign-off | +6.4 ps in sign-off | r046, r047 |
+| throughput | 1 BL16 burst per subchannel in 4 cycles | 4.00 cycles per burst | the same, counted in cycles | bench run workload, r046, r047 |
 | read latency, PHY to PHY | at most 5 cycles | 5 (3.333 ns) | 5 (3.125 ns) | bench run workload |
 | command and write-data latency | at most 3, equal | 3 and 3 | 3 and 3 | bench run workload |
-| clk_core, clk_phy insertion from the pin | at most 380 ps | 321.6 and 288.0 ps at SS | the same tree | r039 |
-| skew within each tree | at most 60 ps | 21.6 ps (clk_core, SS), 9.5 ps (clk_phy, SS) | the same tree | r039 |
-| crossing offset | T/4 within 60 ps | 127.3 to 163.8 ps (window 106.7 to 226.7) | 116.9 to 153.4 ps (window 96.25 to 216.25) | r039 |
-| hold buffers and delay cells | under 7% of cell area | 1.93% (289.88 um2), every budget row met | the same cells, every budget row met | r039 |
-| SLVT cells | at most 28% | 6.55% | the same cells | r039 |
-| static IR drop per rail | within 3% at 4 mW per SRAM | 1.00% VDD, 1.00% VSS (workload power) | 1.05% VDD, 1.07% VSS | r040, r041 |
-| workload power | reported | 194.49 mW | 202.50 mW | r040, r041 |
-| utilization | 62% | 62.3% placed and stitched | | r039 |
-| aspect ratio | 1.0 to 1.25 | 1.0002 (220.0 x 220.05 um core) | | r039 |
-| outline at RTL freeze (die area) | 49,500 to 50,000 um2 | 49,748.2 um2 | | r040 |
-| pin sides | host north, DIMM east, APB, timestamp and clocks south-west | as required (floorplan check), pins of release 1.2 | | r039 |
-| signal layers | M1 to M7 | M2 to M7 | | r039 |
-| placed cells | about 85,000 | 85,422 placed at 27 range descriptors (a choice within the accepted 16 to 64) in r003, 92,268 after clock tree, repair and 672 spare cells | | r003, r040 |
-| SRAMs | 18 | 18 | | r039 |
-| router violations | none | 0, and no global-route overflow | | r039 |
-| bench coverage | 90% of lines and branches | 100% of lines, 99.63% of branches | | r040 |
-| mutants caught | all | 100% of mutants, and 100% in control logic | | r040 |
+| clk_core, clk_phy insertion from the pin | at most 380 ps | 322.8 and 288.6 ps at SS | the same tree | r045 |
+| skew within each tree | at most 60 ps | 30.3 ps (clk_core, SS), 9.9 ps (clk_phy, SS) | the same tree | r045 |
+| crossing offset | T/4 within 60 ps | 125.1 to 166.3 ps (window 106.7 to 226.7) | 114.7 to 155.9 ps (window 96.25 to 216.25) | r045 |
+| hold buffers and delay cells | under 7% of cell area | 2.42% (367.97 um2), every budget row met | the same cells, every budget row met | r045 |
+| SLVT cells | at most 28% | 6.31% in the final database (final check) | the same cells | r045 |
+| static IR drop per rail | within 3% at 4 mW per SRAM | 1.04% VDD, 1.02% VSS (workload power) | 1.10% VDD, 1.09% VSS | r046, r047 |
+| workload power | reported | 194.66 mW | 202.68 mW | r046, r047 |
+| utilization | 62% | 62.3% placed and stitched | | r045 |
+| aspect ratio | 1.0 to 1.25 | 1.0002 (220.0 x 220.05 um core) | | r045 |
+| outline at RTL freeze (die area) | 49,500 to 50,000 um2 | 49,748.2 um2 | | r046 |
+| pin sides | host north, DIMM east, APB, timestamp and clocks south-west | as required (floorplan check), pins of release 1.2 | | r045 |
+| signal layers | M1 to M7 | M2 to M7 | | r046 |
+| placed cells | about 85,000 | 85,422 placed at 27 range descriptors (a choice within the accepted 16 to 64) in r003, 94,189 after clock tree, repair and 672 spare cells | | r003, r046 |
+| SRAMs | 18 | 18 | | r045 |
+| router violations | none | 0, and no global-route overflow | | r045 |
+| bench coverage | 90% of lines and branches | 100% of lines, 99.65% of branches | | r046 |
+| mutants caught | all | 100% of mutants, and 100% in control logic; all 11 fault patches caught | | r046 |
 
-Release 1.3's goals, against release 1.2's sign-off record (r036):
+Release 1.4's goals, against release 1.3's sign-off record (r040, r041):
 
-| goal | release 1.2 | release 1.3 | met | run |
+| goal | release 1.3 | release 1.4 | met | run |
 |---|---|---|---|---|
-| setup slack at SS, 1.6 GHz (sign-off) | -12.1 ps (r038) | +9.8 ps | yes (at least 0) | r041 |
-| hold slack, both grades (sign-off) | +3.6 ps | +6.3 ps and +6.3 ps | yes (at least 0) | r040, r041 |
-| workload power at 1.5 GHz | 194.87 mW | 194.49 mW | yes (at most 198.77) | r040 |
-| workload power at 1.6 GHz | | 202.50 mW | reported | r041 |
-| hold and delay cells | 297.11 um2 (1.97%) | 289.88 um2 (1.93%) at each grade, every domain-pair row met | yes (under 7%) | r039 |
-| SLVT share | 5.92% | 6.55% | yes (at most 28%) | r039 |
-| wire length | 942,141 um | 947,259 um | reported | r040 |
-| pins and outline | 1,552 pins, 221.724 x 224.37 um | the same, pin view unchanged | yes | r039 |
+| setup slack at SS, 1.5 GHz and 1.6 GHz (sign-off) | +41.1 ps, +9.8 ps | +45.4 ps, +14.1 ps | yes (at least 0) | r046, r047 |
+| hold slack, both grades (sign-off) | +6.3 ps and +6.3 ps | +6.4 ps and +6.4 ps | yes (at least 0) | r046, r047 |
+| workload power at 1.5 GHz | 194.49 mW | 194.66 mW | yes (at most 198.38) | r046 |
+| workload power at 1.6 GHz | 202.50 mW | 202.68 mW | yes (at most 206.55) | r047 |
+| wire length | 947,259 um | 943,952 um | reported | r046 |
+| pins and outline | 1,552 pins, 221.724 x 224.37 um | the same, pin view unchanged | yes | r045 |
 
-Release 1.2's own goals against release 1.1 (wire, power, setup and hold cells) belonged to that
-release; their outcome stays in its records (r035, r036).
+Release 1.3's own goals against release 1.2 belonged to that release; their outcome stays in its
+records (r039 to r041).
 
 The committed flow takes the design from RTL to GDS and the hand-off views in about 20 minutes on
-8 threads (r039): no router violation, no overflow, setup and hold met at SS, TT and FF in three
+8 threads (r045): no router violation, no overflow, setup and hold met at SS, TT and FF in three
 modes (each grade's functional mode and shift), and the clock targets met with margin. Each
 subchannel's logic stands in its own region: sc0 in the north-east corner beside its SRAMs, sc1
 in an L round it from its host pins to its DIMM pins, and the shared units by the south-west
-pins. At SS every SRAM clock leads its registers by 21.9 to 33.5 ps. 672 spare cells stand over
+pins. At SS every SRAM clock leads its registers by 14.4 to 34.2 ps. 672 spare cells stand over
 the subchannels, the port bands and the south-west block for metal-only changes. The text views
 for integration are in `views/`, with the functional constraints of each grade, and the sign-off
 compares them with a fresh build; the LEF and the pin order are those of release 1.1.
@@ -108,14 +115,24 @@ and each of their 13 planted faults is found. The routed netlist proves equal to
 
 Known weaknesses, each also in the documents:
 
-- The 1.6 GHz setup margin is thin: +9.8 ps in sign-off (r041) against the flow's +15.0 ps,
+- The 1.6 GHz setup margin is thin: +14.1 ps in sign-off (r047) against the flow's +15.0 ps,
   which is where the threshold recovery stops. The worst path is sc1's host write-data hop from
-  its port register to C1, as at 1.5 GHz (+41.1 ps, r040): sc1's command, write and read buses
-  still run round sc0's corner in an L, and sign-off reads that hop 7.7 ps worse than the flow
-  (+17.5 ps).
-- Shift-mode hold at FF reads +0.9 ps in the flow's report of shift alone and +8.4 ps in sign-off
-  (r039, r040): with several modes in one session the layout tool takes one reference register for
-  the port budgets of every scene, so the repair sees those ports' hold a few picoseconds off.
+  its port register to C1, as at 1.5 GHz (+45.4 ps, r046): sc1's command, write and read buses
+  still run round sc0's corner in an L.
+- The port budgets follow a reference register at the clock's mean arrival, and the layout tool's
+  session of several modes and corners picks another one than a session of one scene does. On
+  r044's database a scan output read +2.1 ps in the ECO's session and -14.5 ps in the final
+  report, so the ECO repairs the scan ports against 30 ps more external delay (r045). Shift-mode
+  hold at FF reads +5.9 ps in the final report and +6.8 ps in sign-off (r045, r046).
+- A four-state simulation needs `rst_apb_n` asserted, with `pclk` running, before or while
+  `rst_core_n` is released at power-up; released first, the core side of the APB handshake keeps
+  unknown state from the slave's unreset request until the next core reset. The reset check runs
+  the two orders that hold (integration notes, Resets).
+- Two cases of the core reset crossing, an acknowledge that reaches the slave later than the
+  notice and a reset that reaches two flops of one write at different edges, are closed by
+  design (the notice two edges behind any answer, half-period bounds into `pclk`, and descriptor
+  writes answered by their own enable flop) and shown by reasoning; the zero-delay bench cannot
+  make them (design review, K7 and K8).
 - The clock tree's last level is LVT and the rest of the tree SLVT (r035, r039); the leaves'
   extra delay at the faster corners comes off the SRAM clock leads, and timing into and out of
   every SRAM is met all the same.
@@ -131,7 +148,7 @@ Known weaknesses, each also in the documents:
 - SRAM timing and power rest on typical-only views and are estimates; the sign-off command
   counts each SRAM at its Liberty power plus 4 mW for the drop, where the requirements say 4 mW.
 - The sign-off DRC deck runs on a fifth of the die's windows in each draw; the draws of r019,
-  r020, r032, r036, r040 and r041 found no violation, but the command does not say how far they overlap.
+  r020, r032, r036, r040, r041, r046 and r047 found no violation, but the command does not say how far they overlap.
 - The kit has no LVS deck with devices; LVS traces the metal to every pin. The SRAMs have no
   layout in the kit, so the GDS holds them as empty cells.
 - The Liberty views are about 4 MB each and are built, not committed.
@@ -164,9 +181,9 @@ sizing parameter is `RANGE_DESCRIPTORS` (27).
 | `make final_check_case`, `hold_case`, `clock_case`, `floorplan_check_case`, `scan_port_clock_case`, `shift_sim_case`, `reset_xcheck_case`, `equiv_case`, `abstract_case`, `bench_case`, `share_cases` | each of the project's own checks run on a bad input, where it must fail |
 
 A first run from a fresh clone: `make sim` runs the bench (under a minute), `make final` lays
-out the block (about 20 minutes on this machine in r039), and `signoff run
+out the block (about 20 minutes on this machine in r045), and `signoff run
 signoff/potto_mfi.toml --only lock,design` checks the configuration and the sources in a minute.
-The whole sign-off takes about 40 minutes a grade on top of the layout (r040).
+The whole sign-off takes about 50 minutes a grade on top of the layout (r046).
 
 ## Tools
 
