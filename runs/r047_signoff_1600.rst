@@ -36,3 +36,7 @@ The worst path at 1.6 GHz is sc1's host write-data bit 71 from its port register
 same hop as at 1.5 GHz and in release 1.3, now 4.3 ps wider. Every other item, from the bench,
 coverage, mutants and the eleven faults to the crossings, equivalence, DRC and LVS, passes as at
 1.5 GHz.
+
+CI then passed on a fresh clone of 2436743, the commit that records this run, with an empty
+``HOME``: 12 of 12 steps in 1,821 s, the function checks (bench, coverage and mutants) in 452 s
+beside the flow, and the same final DEF as this run's (md5 86fc9663...).

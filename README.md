@@ -29,7 +29,9 @@ stands in the tree: each release's layout is built whole by its own flow.
 Release 1.4 (9d94d22, tagged `v1.4`) is signed off at both grades: the whole sign-off of
 r045's layout gave SIGNOFF PASS at 1.5 GHz (r046: setup +45.4 ps, hold +6.4 ps, 194.66 mW) and
 at 1.6 GHz (r047: setup +14.1 ps, hold +6.4 ps, 202.68 mW), with every goal met and the project's own
-checks passing. `signoff/pending` is empty. No release run from a fresh clone was made for 1.4.
+checks passing. `signoff/pending` is empty. CI passed on a fresh clone of 2436743, the commit that
+records those runs, in 1,821 s (12 of 12 steps), and rebuilt the same DEF (md5 86fc9663). No
+release run at the release bars was made for 1.4.
 
 Release 1.4 repairs four faults of release 1.3's RTL and adds one missing check, and lays the
 block out again from synthesis with the floorplan, pins, grid and tree of release 1.3:
