@@ -1044,8 +1044,8 @@ reset-tree skew or metastability. It found the cases below.
        the second pulse made no notice of its own, and the access was
        served although ``rst_core_n`` was low at its setup phase.
      - moderate
-     - The slave refuses an access whose setup phase it samples at a notice
-       edge.
+     - The slave refuses an access that it would pass to the core side at a
+       notice edge.
      - bench run reset_core, fault patch ``apb_notice_start_deferred``
    * - K4
      - In a four-state simulation with the core reset released before the

@@ -1213,15 +1213,22 @@ takes full effect or none, and its completion is never reported as that of a
 later access.
 
 The slave refuses accesses while it sees the core in reset. Every core reset,
-however short, also toggles a notice that the slave echoes back, and the
-slave refuses the access that it has in progress when it sees the notice,
-unless the core side answered it before the reset, and an access whose setup
-phase it samples then. After a core reset the core
-side takes a request only once it has seen the echo and then the request low,
-and an answer that it gave before the reset is kept until the slave has taken
-it. An access whose setup phase is sampled while ``rst_core_n`` is low is
-therefore refused, a refused access never takes effect, and the two sides never
-wait on each other. The figures are in `Resets`_.
+however short, also toggles a notice that the slave echoes back. When the
+slave sees the notice, it refuses the access that it has passed to the core
+side or passes at that edge, unless the core side answered it before the
+reset. After a core reset the core side takes a request only once it has seen
+the echo and then the request low, and an answer that it gave before the reset
+is kept until the slave has taken it. A refused access never takes effect, and
+the two sides never wait on each other.
+
+An access whose setup phase is sampled while ``rst_core_n`` is low is refused,
+unless an earlier core reset ended less than five ``pclk`` edges before the
+assertion. An access whose setup phase is sampled at one of the first three
+``pclk`` edges after the assertion, once the pin has risen again, is refused or
+served after the reset. It is served, for example, when it waits at the notice
+for the previous access's acknowledge to fall and so is passed an edge later,
+or when an APB reset clears the notice before the slave sees it. The figures
+are in `Resets`_.
 
 
 Resets
@@ -1254,9 +1261,11 @@ released in any order and at any time.
        completes by the fifth ``pclk`` edge after the assertion. A refusal
        comes at the fourth or fifth edge, or sooner when an earlier
        assertion, less than five edges before the access's setup phase,
-       refuses it. An access whose setup phase is sampled at one of the
-       first three ``pclk`` edges after the assertion is refused, unless an
-       earlier core reset ended less than five edges before the assertion.
+       refuses it. An access whose setup phase is sampled while the pin is
+       low is refused, unless an earlier core reset ended less than five
+       edges before the assertion. An access whose setup phase is sampled at
+       one of the first three ``pclk`` edges after the assertion, once the
+       pin has risen again, is refused or served after the reset.
        An access made before ``clk_core`` has first run is refused, or waits
        until ``clk_core`` runs. The timestamp runs on.
      - The port registers accept traffic from the third ``clk_phy`` edge

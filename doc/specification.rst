@@ -345,9 +345,11 @@ Beside the APB request and acknowledge runs a reset notice. The bridge's
 notice is in reset it takes the opposite of the slave's echo. A core reset
 therefore toggles it unless an earlier toggle is still on its way, and a long
 reset toggles it again each time the echo returns. The slave echoes a toggle
-one edge after it sees it, and at that edge refuses the access that it has in
-progress, unless the acknowledge has come, and any access whose setup phase it
-samples. The bridge takes requests again only after it has seen the echo and
+one edge after it sees it, and at that edge refuses the access that it has
+passed to the bridge, unless the acknowledge has come, and an access that it
+would pass then. An access that waits at that edge for the previous
+acknowledge to fall is passed an edge later and is served after the reset. The
+bridge takes requests again only after it has seen the echo and
 then the request low. The synchronized core-alive level alone misses a core
 reset shorter than a ``pclk`` cycle, so a refused access could take effect, or
 an access made in the pulse be served.
