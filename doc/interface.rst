@@ -743,16 +743,23 @@ within one phase of stamp + RL (``|s - (stamp + RL)| <= 1``). Its targets are
 then applied to the beats of this burst only. Back-to-back bursts that share a
 core cycle are each matched to their own entry.
 
-A head entry whose window has passed (the DIMM input has reached phase
+An entry whose window has passed (the DIMM input has reached phase
 stamp + RL + 2 without a burst starting in the window) is dropped and adds one
 to ``STALE_ENTRIES``. A read that the registering clock driver blocked ends
-this way. A burst that finds no matching head entry passes unchanged and adds
-one to ``UNMATCHED_BURSTS``. The burst of a read issued just before a core
-reset ends this way, because the reset empties the queue.
-Stamps are 16-bit phase counts and are compared modulo 2^16.
+this way. When the head leaves, every entry behind it whose window has passed
+is dropped in the same core cycle, so the oldest entry whose window is still
+open is at the head however many entries were dropped at once. A burst that
+finds no matching head entry passes unchanged and adds one to
+``UNMATCHED_BURSTS``. The burst of a read issued just before a core reset ends
+this way, because the reset empties the queue. Stamps are 8-bit phase counts
+and are compared modulo 256, more than twice the span of the queue (see
+`Queue depth`_).
 
 ``READ_LATENCY`` should be written while no reads are in flight. Entries that
-are in the queue when it changes are matched against the new value.
+are in the queue when it changes are matched against the new value. When it is
+lowered, the entries whose windows have passed under the new value are dropped
+together, and from the cycle in which the new value applies every burst that
+starts in its entry's window under that value takes the entry.
 
 Minimum read latency
 --------------------
@@ -792,7 +799,9 @@ Queue depth
 -----------
 
 An entry stays in the queue at most until the DIMM input reaches phase stamp +
-RL + 2, and its drop may take effect one core cycle later. The entries present
+RL + 2, and its drop may take effect one core cycle later. That cycle counts
+for the depth and for the time of the count only, because an entry whose
+window has passed never meets a burst. The entries present
 at any phase P therefore have stamps in a span of RL + 4 phases, at most 92
 phases at RL = 88. Entries are at least 8 phases apart, because only column
 commands with legal spacing get one. A span of 92 phases holds at most 12
@@ -1366,7 +1375,8 @@ otherwise.
      - No interaction. Clears work whatever ``INJECT`` holds.
    * - ``READ_LATENCY``
      - Write and reads in flight
-     - Entries in the queue are matched against the new value.
+     - Entries in the queue are matched against the new value. Those whose
+       window has passed under it are dropped together.
    * - Counters
      - Write that clears and an increment
      - The increment is kept or lost.

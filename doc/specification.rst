@@ -117,7 +117,8 @@ Every unit is one module in a file of its own name.
      - 2 x ``sram_256x34``, 2 x ``sram_256x128``
    * - ``fault_queue``
      - clk_core
-     - One entry per RD, RDA and MRR, in command order, 12 deep.
+     - One entry per RD, RDA and MRR, in command order, 12 deep. Entries
+       whose window has passed leave together.
      - flops
    * - ``read_rewrite``
      - clk_core

@@ -17,6 +17,7 @@ module fault_queue (
   output reg          head_win1,
   output reg          head_late,
 
+  output wire [3:0]   skipped,
   output reg          overflow
 );
 
@@ -28,23 +29,44 @@ module fault_queue (
 
   wire [WIDTH-1:0] push_entry = {push_payload, push_stamp};
 
-  reg [WIDTH-1:0] head;
-  reg             head_valid;
-  reg             head_fresh;
-  reg [3:0]       read_index;
-  reg [3:0]       write_index;
-  reg [3:0]       count;
-  reg [6:0]       word_count;
+  reg [WIDTH-1:0]    head;
+  reg                head_valid;
+  reg                head_fresh;
+  reg [3:0]          read_index;
+  reg [3:0]          write_index;
+  reg [BUFFERED-1:0] occupied;
+  reg [6:0]          word_count;
 
-  // the head takes the oldest buffered entry in the cycle it leaves
-  wire load_head = ~head_valid | pop;
-  wire from_buffer = load_head & (count != 4'd0);
-  wire to_head = load_head & (count == 4'd0) & push;
-  wire full = (count == BUFFERED[3:0]) & ~from_buffer;
-  wire to_buffer = push & ~to_head & ~full;
+  // window flags of a stamp, against the due stamp of the cycle they serve.
+  // late: the window ends in that cycle or has ended. passed: it has ended.
+  function [3:0] window;
+    input [7:0] due;
+    input [7:0] stamp;
+    reg   [7:0] distance;
+    begin
+      distance = due - stamp;
+      window[0] = (distance == 8'hFF) | (distance == 8'h00) | (distance == 8'h01);
+      window[1] = (distance == 8'hFE) | (distance == 8'hFF) | (distance == 8'h00);
+      window[2] = (distance != 8'h00) & ~distance[7];
+      window[3] = (distance[7:1] != 7'd0) & ~distance[7];
+    end
+  endfunction
 
-  // buffer entries
+  // due stamps, phase 0 at R1 less the read latency: due_stamp serves the
+  // next cycle and due_ahead the one after. phase 0 at R1 is 2n in cycle n
+  // after reset.
+  reg [7:0] due_ahead;
+  reg [7:0] due_stamp;
+
+  always @(posedge clk) begin
+    due_ahead <= {word_count + 7'd3, 1'b0} - {1'b0, read_latency};
+    due_stamp <= due_ahead;
+  end
+
+  // buffer entries, each with its flags for the cycle after next
   wire [WIDTH*BUFFERED-1:0] entry_bus;
+  wire [BUFFERED-1:0]       write_slot;
+  reg  [3:0]                slot_flags [0:BUFFERED-1];
 
   generate
     for (g = 0; g < BUFFERED; g = g + 1) begin : g_entry
@@ -53,7 +75,7 @@ module fault_queue (
 
       clock_gate u_gate (
         .clk       (clk),
-        .enable    (to_buffer & (write_index == g)),
+        .enable    (write_slot[g]),
         .scan_en   (scan_en),
         .gated_clk (entry_clk)
       );
@@ -62,18 +84,71 @@ module fault_queue (
         entry <= push_entry;
       end
 
+      always @(posedge clk) begin
+        slot_flags[g] <= window(due_ahead, write_slot[g] ? push_stamp : entry[7:0]);
+      end
+
       assign entry_bus[WIDTH*g +: WIDTH] = entry;
     end
   endgenerate
 
+  // stamps rise in queue order, so the entries whose window has passed are
+  // the oldest ones. when the head leaves they all go with it, and the head
+  // takes the oldest entry left.
+  reg [BUFFERED-1:0] passed;
+  reg [BUFFERED-1:0] kept;
+
+  always @(*) begin
+    for (i = 0; i < BUFFERED; i = i + 1) begin
+      passed[i] = occupied[i] & slot_flags[i][3];
+    end
+    for (i = 0; i < BUFFERED; i = i + 1) begin
+      kept[i] = occupied[i] & ~slot_flags[i][3] & ((read_index == i[3:0]) | passed[(i + BUFFERED - 1) % BUFFERED]);
+    end
+  end
+
   reg [WIDTH-1:0] oldest;
+  reg [3:0]       oldest_flags;
+  reg [3:0]       after_oldest;
 
   always @(*) begin
     oldest = {WIDTH{1'b0}};
+    oldest_flags = 4'd0;
+    after_oldest = 4'd0;
     for (i = 0; i < BUFFERED; i = i + 1) begin
-      oldest = oldest | ({WIDTH{read_index == i[3:0]}} & entry_bus[WIDTH*i +: WIDTH]);
+      oldest = oldest | ({WIDTH{kept[i]}} & entry_bus[WIDTH*i +: WIDTH]);
+      oldest_flags = oldest_flags | ({4{kept[i]}} & slot_flags[i]);
+      after_oldest = after_oldest | ({4{kept[i]}} & ((i == BUFFERED - 1) ? 4'd0 : i[3:0] + 4'd1));
     end
   end
+
+  // a head whose window has passed by the next cycle leaves now, so that a
+  // burst in that cycle meets the oldest open entry after READ_LATENCY is lowered
+  wire [3:0] head_flags = window(due_stamp, head[7:0]);
+  wire       head_passed = head_valid & head_flags[3] & ~pop;
+
+  wire any_kept = |kept;
+  wire load_head = ~head_valid | pop | head_passed;
+  wire from_buffer = load_head & any_kept;
+  wire to_head = load_head & ~any_kept & push;
+  wire [BUFFERED-1:0] leaving = {BUFFERED{load_head}} & (passed | kept);
+
+  reg full;
+
+  always @(*) begin
+    full = 1'b0;
+    for (i = 0; i < BUFFERED; i = i + 1) begin
+      full = full | ((write_index == i[3:0]) & occupied[i] & ~leaving[i]);
+    end
+  end
+
+  wire to_buffer = push & ~to_head & ~full;
+
+  generate
+    for (g = 0; g < BUFFERED; g = g + 1) begin : g_write
+      assign write_slot[g] = to_buffer & (write_index == g);
+    end
+  endgenerate
 
   wire head_clk;
 
@@ -85,8 +160,19 @@ module fault_queue (
   );
 
   always @(posedge head_clk) begin
-    head <= from_buffer ? oldest : push_entry;
+    head <= any_kept ? oldest : push_entry;
   end
+
+  reg [3:0] passed_count;
+
+  always @(*) begin
+    passed_count = 4'd0;
+    for (i = 0; i < BUFFERED; i = i + 1) begin
+      passed_count = passed_count + {3'd0, passed[i]};
+    end
+  end
+
+  assign skipped = (load_head ? passed_count : 4'd0) + {3'd0, head_passed};
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -94,42 +180,40 @@ module fault_queue (
       head_fresh <= 1'b0;
       read_index <= 4'd0;
       write_index <= 4'd0;
-      count <= 4'd0;
+      occupied <= {BUFFERED{1'b0}};
       word_count <= 7'd0;
       overflow <= 1'b0;
     end else begin
       if (load_head) begin
-        head_valid <= from_buffer | push;
+        head_valid <= any_kept | push;
       end
-      head_fresh <= from_buffer | to_head;
+      head_fresh <= to_head;
       if (from_buffer) begin
-        read_index <= (read_index == BUFFERED - 1) ? 4'd0 : read_index + 4'd1;
+        read_index <= after_oldest;
+      end else if (load_head) begin
+        read_index <= write_index;
       end
       if (to_buffer) begin
         write_index <= (write_index == BUFFERED - 1) ? 4'd0 : write_index + 4'd1;
       end
-      count <= count - {3'd0, from_buffer} + {3'd0, to_buffer};
+      occupied <= (occupied & ~leaving) | write_slot;
       word_count <= word_count + 7'd1;
       overflow <= push & ~to_head & full;
     end
   end
 
-  // window of the head for the next cycle, whose phase 0 at R1 is 2n in cycle
-  // n after reset. it comes from the current head, so a head loaded now is not
-  // ready in the next cycle. the stamp is matched against the read latency of
-  // the moment, which is taken off the phase a cycle ahead.
-  reg [7:0] due_stamp;
-
+  // flags of the next cycle's head: a head loaded from the buffer brings its
+  // own, one pushed straight in is not ready in the next cycle
   always @(posedge clk) begin
-    due_stamp <= {word_count + 7'd2, 1'b0} - {1'b0, read_latency};
-  end
-
-  wire [7:0] distance = due_stamp - head[7:0];
-
-  always @(posedge clk) begin
-    head_win0 <= (distance == 8'hFF) | (distance == 8'h00) | (distance == 8'h01);
-    head_win1 <= (distance == 8'hFE) | (distance == 8'hFF) | (distance == 8'h00);
-    head_late <= (distance != 8'h00) & ~distance[7];
+    if (from_buffer) begin
+      head_win0 <= oldest_flags[0];
+      head_win1 <= oldest_flags[1];
+      head_late <= oldest_flags[2];
+    end else begin
+      head_win0 <= head_flags[0];
+      head_win1 <= head_flags[1];
+      head_late <= head_flags[2];
+    end
   end
 
   assign head_ready = head_valid & ~head_fresh;

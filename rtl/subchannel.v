@@ -409,6 +409,7 @@ module subchannel #(
   wire         head_late;
   wire         head_pop;
   wire         queue_overflow;
+  wire [3:0]   queue_skipped;
   wire         stale;
   wire         unmatched;
 
@@ -428,6 +429,7 @@ module subchannel #(
     .head_win0     (head_win0),
     .head_win1     (head_win1),
     .head_late     (head_late),
+    .skipped       (queue_skipped),
     .overflow      (queue_overflow)
   );
 
@@ -512,19 +514,25 @@ module subchannel #(
   // injections, queue overflows at offsets 0x04 to 0x18; events and clears
   // are registered first
   reg [5:0] count_event;
+  reg [3:0] stale_count;
   reg [5:0] count_clear;
 
   always @(posedge clk_core) begin
     if (!rst_core_sync_n) begin
       count_event <= 6'd0;
+      stale_count <= 4'd0;
       count_clear <= 6'd0;
     end else begin
-      count_event <= {queue_overflow, record_valid, overlay_refused, unmatched, stale, protocol_error};
+      count_event <= {queue_overflow, record_valid, overlay_refused, unmatched, 1'b0, protocol_error};
+      stale_count <= {3'd0, stale} + queue_skipped;
       for (k = 0; k < 6; k = k + 1) begin
         count_clear[k] <= direct & reg_write & window_register & (offset == k[4:0] + 5'd1);
       end
     end
   end
+
+  // stale entries can leave several at once
+  wire [16:0] stale_sum = {1'b0, counters[31:16]} + {13'd0, stale_count};
 
   always @(posedge clk_core) begin
     if (!rst_core_sync_n) begin
@@ -537,6 +545,8 @@ module subchannel #(
       for (k = 0; k < 6; k = k + 1) begin
         if (count_clear[k]) begin
           counters[16*k +: 16] <= 16'd0;
+        end else if (k == 1) begin
+          counters[16*k +: 16] <= stale_sum[16] ? 16'hFFFF : stale_sum[15:0];
         end else if (count_event[k] & ~&counters[16*k +: 16]) begin
           counters[16*k +: 16] <= counters[16*k +: 16] + 16'd1;
         end

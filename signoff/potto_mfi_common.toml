@@ -161,3 +161,7 @@ built = "build/flow/views/potto_mfi_pins.tsv"
 [[rebuilt]]
 committed = "views/potto_mfi_hold.rpt"
 built = "build/flow/views/potto_mfi_hold.rpt"
+
+[[fault]]
+patch = "tests/cases/queue_one_drop_a_cycle.patch"
+fails = "bench"
