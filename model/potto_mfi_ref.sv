@@ -505,6 +505,72 @@ package potto_mfi_ref;
     endfunction
   endclass
 
+  // the entries of one fault queue and the matching of bursts to them
+  class queue_model;
+    queue_entry_t entries [$];
+    bit matched;
+    queue_entry_t entry;
+
+    // A READ_LATENCY write in flight gives one copy for each phase from which the new value
+    // may apply. Each copy counts its own drops and unmatched bursts, and keeps the kind of
+    // data that it expects for each burst.
+    longint switched;
+    int stale;
+    int unmatched;
+    int outcome_serial [$];
+    int outcome_kind [$];
+
+    function new();
+      matched = 1'b0;
+      switched = -1;
+      stale = 0;
+      unmatched = 0;
+    endfunction
+
+    function queue_model copy(longint from_phase);
+      queue_model other /*verilator public*/;
+      other = new();
+      other.entries = entries;
+      other.matched = matched;
+      other.entry = entry;
+      other.switched = from_phase;
+      other.stale = stale;
+      other.unmatched = unmatched;
+      other.outcome_serial = outcome_serial;
+      other.outcome_kind = outcome_kind;
+      return other;
+    endfunction
+
+    // every entry whose window has passed leaves at once
+    function int drop(longint phase, int latency);
+      int dropped /*verilator public*/;
+      dropped = 0;
+      while (entries.size() > 0 && entries[0].stamp + latency + 1 < phase) begin
+        void'(entries.pop_front());
+        dropped++;
+      end
+      stale += dropped;
+      return dropped;
+    endfunction
+
+    // a burst takes the head when it starts within one phase of stamp + latency
+    function bit take(longint phase, int latency);
+      longint due /*verilator public*/;
+      matched = 1'b0;
+      if (entries.size() > 0) begin
+        due = entries[0].stamp + latency;
+        if (phase >= due - 1 && phase <= due + 1) begin
+          entry = entries.pop_front();
+          matched = 1'b1;
+        end
+      end
+      if (!matched) begin
+        unmatched++;
+      end
+      return matched;
+    endfunction
+  endclass
+
   // one subchannel: tracker, lookups, overlay, fault queue, rewrite and counters
   class subchannel_model;
     int index;
@@ -529,7 +595,15 @@ package potto_mfi_ref;
     int walk;
     int read_latency;
     int counters [COUNTERS];
-    queue_entry_t queue [$];
+    queue_model fifo;
+
+    // a READ_LATENCY write in flight and the queues that it may leave
+    bit latency_open;
+    int latency_old;
+    int latency_next;
+    longint last_phase;
+    queue_model candidates [$];
+    bit [1:0] race_seen [int];
 
     // INJECT bit of the subchannel, and the value that a write in flight brings
     bit armed;
@@ -546,11 +620,12 @@ package potto_mfi_ref;
     longint tentative_returned [$];
     int serial_tentative [int];
 
-    // framing at the dimm input
+    // framing at the dimm input, and the one or two kinds of data that a burst may carry
     int run_length;
-    bit burst_matched;
-    queue_entry_t burst_entry;
     int burst_serial;
+    int outcomes;
+    bit outcome_matched [2];
+    queue_entry_t outcome_entry [2];
 
     // a clear that commands may meet on either side
     bit race_open;
@@ -597,9 +672,14 @@ package potto_mfi_ref;
       for (int i = 0; i < COUNTERS; i++) begin
         counters[i] = 0;
       end
-      queue.delete();
+      fifo = new();
+      latency_open = 1'b0;
+      last_phase = 0;
+      candidates.delete();
+      race_seen.delete();
       run_length = 0;
-      burst_matched = 1'b0;
+      outcomes = 1;
+      outcome_matched[0] = 1'b0;
       race_open = 1'b0;
       race_all = 1'b0;
       guard_open = 1'b0;
@@ -782,10 +862,18 @@ package potto_mfi_ref;
         look_up(command, cycle, -1, entry, recorded, lasting);
       end
       if ((command.kind == CMD_READ || command.kind == CMD_MRR) && !command.spacing_error) begin
-        if (queue.size() >= QUEUE_DEPTH) begin
+        if (candidates.size() > 0) begin
+          foreach (candidates[k]) begin
+            if (candidates[k].entries.size() >= QUEUE_DEPTH) begin
+              note($sformatf("read at cycle %0d finds a full queue while a write to READ_LATENCY is in flight", cycle));
+            end else begin
+              candidates[k].entries.push_back(entry);
+            end
+          end
+        end else if (fifo.entries.size() >= QUEUE_DEPTH) begin
           count(QUEUE_OVERFLOW);
         end else begin
-          queue.push_back(entry);
+          fifo.entries.push_back(entry);
         end
       end
     endfunction
@@ -1007,45 +1095,219 @@ package potto_mfi_ref;
       expected_second = data;
       alternatives = 1;
       serial = 0;
-      while (queue.size() > 0 && queue[0].stamp + read_latency + 1 < phase) begin
-        void'(queue.pop_front());
-        count(STALE_ENTRIES);
+      last_phase = phase;
+      if (candidates.size() > 0) begin
+        if (latency_open) begin
+          candidates.push_back(candidates[0].copy(phase));
+        end
+        foreach (candidates[k]) begin
+          void'(candidates[k].drop(phase, candidate_latency(candidates[k], phase)));
+        end
+      end else begin
+        repeat (fifo.drop(phase, read_latency)) begin
+          count(STALE_ENTRIES);
+        end
       end
       if (!valid) begin
         run_length = 0;
         return;
       end
       if (run_length == 0 || run_length == 8) begin
-        longint due /*verilator public*/;
         run_length = 0;
         burst_serial++;
-        burst_matched = 1'b0;
-        if (queue.size() > 0) begin
-          due = queue[0].stamp + read_latency;
-          if (phase >= due - 1 && phase <= due + 1) begin
-            burst_entry = queue.pop_front();
-            burst_matched = 1'b1;
-            if (burst_entry.tentative >= 0) begin
-              serial_tentative[burst_serial] = burst_entry.tentative;
-              tentative_returned[burst_entry.tentative] = phase / 2;
-            end
+        if (candidates.size() > 0) begin
+          race_take(phase);
+        end else begin
+          outcomes = 1;
+          outcome_matched[0] = fifo.take(phase, read_latency);
+          outcome_entry[0] = fifo.entry;
+          if (!outcome_matched[0]) begin
+            count(UNMATCHED_BURSTS);
+          end else if (fifo.entry.tentative >= 0) begin
+            serial_tentative[burst_serial] = fifo.entry.tentative;
+            tentative_returned[fifo.entry.tentative] = phase / 2;
           end
-        end
-        if (!burst_matched) begin
-          count(UNMATCHED_BURSTS);
         end
       end
       serial = burst_serial;
-      if (burst_matched) begin
-        alternatives = burst_entry.alternatives;
-        for (int k = 0; k < 2; k++) begin
-          int logical /*verilator public*/;
-          logical = arrival_beat(2 * run_length + k, burst_entry.order);
-          expected_first[40 * k +: 40] = apply_beat(burst_entry.first, logical, data[40 * k +: 40]);
-          expected_second[40 * k +: 40] = apply_beat(burst_entry.second, logical, data[40 * k +: 40]);
+      if (outcomes == 2) begin
+        alternatives = 2;
+      end else if (outcome_matched[0]) begin
+        alternatives = outcome_entry[0].alternatives;
+      end
+      for (int k = 0; k < 2; k++) begin
+        int logical /*verilator public*/;
+        if (outcome_matched[0]) begin
+          logical = arrival_beat(2 * run_length + k, outcome_entry[0].order);
+          expected_first[40 * k +: 40] = apply_beat(outcome_entry[0].first, logical, data[40 * k +: 40]);
+          expected_second[40 * k +: 40] = apply_beat(outcome_entry[0].second, logical, data[40 * k +: 40]);
+        end
+        if (outcomes == 2) begin
+          expected_second[40 * k +: 40] = data[40 * k +: 40];
+          if (outcome_matched[1]) begin
+            logical = arrival_beat(2 * run_length + k, outcome_entry[1].order);
+            expected_second[40 * k +: 40] = apply_beat(outcome_entry[1].first, logical, data[40 * k +: 40]);
+          end
         end
       end
       run_length++;
+    endfunction
+
+    // a write to READ_LATENCY that the next accesses bring; bursts and drops from here until it
+    // completes may see either value
+    function void latency_plan(int value);
+      fifo.switched = -1;
+      fifo.stale = 0;
+      fifo.unmatched = 0;
+      fifo.outcome_serial.delete();
+      fifo.outcome_kind.delete();
+      candidates.delete();
+      candidates.push_back(fifo);
+      race_seen.delete();
+      latency_open = 1'b1;
+      latency_old = read_latency;
+      latency_next = value;
+    endfunction
+
+    function void set_latency(int value);
+      read_latency = value;
+      if (!latency_open) begin
+        return;
+      end
+      if (value != latency_next) begin
+        note($sformatf("READ_LATENCY written %0d where %0d was planned", value, latency_next));
+      end
+      latency_open = 1'b0;
+      latency_next = value;
+      candidates[0].switched = last_phase + 1;
+    endfunction
+
+    function int candidate_latency(queue_model candidate, longint phase);
+      if (candidate.switched >= 0 && phase >= candidate.switched) begin
+        return latency_next;
+      end
+      return latency_old;
+    endfunction
+
+    // Each candidate takes its own entry at the start of a burst. A burst is left as it came or
+    // carries one entry's targets, so the candidates fall into at most two kinds of data.
+    function void race_take(longint phase);
+      int kind /*verilator public*/;
+      bit plain /*verilator public*/;
+      outcomes = 0;
+      foreach (candidates[k]) begin
+        void'(candidates[k].take(phase, candidate_latency(candidates[k], phase)));
+        plain = !candidates[k].matched || candidates[k].entry.first == '0;
+        if (candidates[k].matched && (candidates[k].entry.alternatives != 1 || candidates[k].entry.tentative >= 0)) begin
+          note($sformatf("burst at phase %0d meets a write to READ_LATENCY and another request", phase));
+        end
+        kind = -1;
+        for (int j = 0; j < outcomes; j++) begin
+          if (plain && !outcome_matched[j]) begin
+            kind = j;
+          end else if (!plain && outcome_matched[j] && candidates[k].entry.first == outcome_entry[j].first && candidates[k].entry.order == outcome_entry[j].order) begin
+            kind = j;
+          end
+        end
+        if (kind < 0 && outcomes == 2) begin
+          note($sformatf("burst at phase %0d has more than two outcomes under a write to READ_LATENCY", phase));
+          kind = 0;
+        end else if (kind < 0) begin
+          kind = outcomes;
+          outcomes++;
+          outcome_matched[kind] = !plain;
+          outcome_entry[kind] = candidates[k].entry;
+        end
+        candidates[k].outcome_serial.push_back(burst_serial);
+        candidates[k].outcome_kind.push_back(kind);
+      end
+      if (outcomes == 2) begin
+        race_seen[burst_serial] = 2'b11;
+      end
+    endfunction
+
+    // Keeps the candidates that took the new value within the window and agree with the kind of
+    // data seen in every burst, and of those one whose counts agree with the counters read.
+    // That candidate becomes the queue. Gives 0 when none fits.
+    function bit settle_latency(longint window_from, longint window_until, int stale_seen, int unmatched_seen, output string summary, output int met);
+      bit [1:0] kinds [int] /*verilator public*/;
+      int kept /*verilator public*/;
+      int fitting /*verilator public*/;
+      longint first_fit /*verilator public*/;
+      longint last_fit /*verilator public*/;
+      bit fit /*verilator public*/;
+      int stale_total /*verilator public*/;
+      int unmatched_total /*verilator public*/;
+      int listed_stale /*verilator public*/;
+      int listed_unmatched /*verilator public*/;
+      string counts /*verilator public*/;
+      if (latency_open || candidates.size() == 0) begin
+        summary = "no write to READ_LATENCY was planned and completed";
+        return 1'b0;
+      end
+      kept = -1;
+      fitting = 0;
+      first_fit = -1;
+      last_fit = -1;
+      listed_stale = -1;
+      listed_unmatched = -1;
+      counts = "";
+      met = 0;
+      foreach (candidates[k]) begin
+        fit = candidates[k].switched >= window_from && candidates[k].switched <= window_until;
+        for (int j = 0; j < candidates[k].outcome_serial.size(); j++) begin
+          if (fit) begin
+            if (!kinds.exists(candidates[k].outcome_serial[j])) begin
+              kinds[candidates[k].outcome_serial[j]] = 2'b00;
+            end
+            kinds[candidates[k].outcome_serial[j]][candidates[k].outcome_kind[j]] = 1'b1;
+          end
+        end
+        for (int j = 0; j < candidates[k].outcome_serial.size(); j++) begin
+          if (race_seen.exists(candidates[k].outcome_serial[j]) && !race_seen[candidates[k].outcome_serial[j]][candidates[k].outcome_kind[j]]) begin
+            fit = 1'b0;
+          end
+        end
+        if (fit) begin
+          stale_total = counters[STALE_ENTRIES] + candidates[k].stale;
+          unmatched_total = counters[UNMATCHED_BURSTS] + candidates[k].unmatched;
+          stale_total = stale_total > COUNTER_MAX ? COUNTER_MAX : stale_total;
+          unmatched_total = unmatched_total > COUNTER_MAX ? COUNTER_MAX : unmatched_total;
+          if (candidates[k].stale != listed_stale || candidates[k].unmatched != listed_unmatched) begin
+            counts = {counts, $sformatf(" +%0d/+%0d", candidates[k].stale, candidates[k].unmatched)};
+            listed_stale = candidates[k].stale;
+            listed_unmatched = candidates[k].unmatched;
+          end
+          if (first_fit < 0) begin
+            first_fit = candidates[k].switched;
+          end
+          last_fit = candidates[k].switched;
+          fitting++;
+          if (kept < 0 && stale_total == stale_seen && unmatched_total == unmatched_seen) begin
+            kept = k;
+          end
+        end
+      end
+      foreach (kinds[serial]) begin
+        if (kinds[serial] == 2'b11) begin
+          met++;
+        end
+      end
+      if (fitting == 0) begin
+        summary = $sformatf("no phase from %0d to %0d fits the bursts seen; STALE_ENTRIES/UNMATCHED_BURSTS read +%0d/+%0d", window_from, window_until, stale_seen - counters[STALE_ENTRIES], unmatched_seen - counters[UNMATCHED_BURSTS]);
+      end else begin
+        summary = $sformatf("the bursts fit the new value from phases %0d to %0d, with STALE_ENTRIES/UNMATCHED_BURSTS of%s; read +%0d/+%0d", first_fit, last_fit, counts, stale_seen - counters[STALE_ENTRIES], unmatched_seen - counters[UNMATCHED_BURSTS]);
+      end
+
+      // the kept candidate agrees with the counters read; on a misfit the model goes on from
+      // them too, so that one fault is reported once
+      fifo = kept >= 0 ? candidates[kept] : candidates[candidates.size() - 1];
+      counters[STALE_ENTRIES] = stale_seen;
+      counters[UNMATCHED_BURSTS] = unmatched_seen;
+      fifo.switched = -1;
+      candidates.delete();
+      race_seen.delete();
+      return kept >= 0;
     endfunction
 
   endclass

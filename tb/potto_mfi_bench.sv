@@ -1099,7 +1099,7 @@ package potto_mfi_bench;
             note_outcome(sc);
             checked_serial[sc] = serial;
             burst_alive[sc] = expect_alternatives[sc][j][p] == 2 ? 2'b11 : 2'b01;
-            burst_double[sc] = expect_alternatives[sc][j][p] == 2 && !model[sc].serial_tentative.exists(serial);
+            burst_double[sc] = expect_alternatives[sc][j][p] == 2 && !model[sc].serial_tentative.exists(serial) && !model[sc].race_seen.exists(serial);
             burst_reported[sc] = 1'b0;
           end
           if (seen !== expect_first[sc][j][80 * p +: 80]) begin
@@ -1110,6 +1110,9 @@ package potto_mfi_bench;
           end
           if (model[sc].serial_tentative.exists(serial)) begin
             model[sc].tentative_seen[model[sc].serial_tentative[serial]] = burst_alive[sc];
+          end
+          if (model[sc].race_seen.exists(serial)) begin
+            model[sc].race_seen[serial] = burst_alive[sc];
           end
           if (burst_alive[sc] == 2'b00 && !burst_reported[sc]) begin
             burst_reported[sc] = 1'b1;
@@ -1419,7 +1422,7 @@ package potto_mfi_bench;
         sc = (address - 16'h0100) / 16'h80;
         offset = (address - 16'h0100) % 16'h80;
         if (offset == 0) begin
-          model[sc].read_latency = int'(data[6:0]);
+          model[sc].set_latency(int'(data[6:0]));
         end else if (offset >= 4 && offset <= 16'h18) begin
           model[sc].counters[(offset - 4) / 4] = 0;
         end else if (offset == 16'h1C) begin

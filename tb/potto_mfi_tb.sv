@@ -1668,6 +1668,8 @@ module potto_mfi_tb;
     bit [30:0] stuck;
     bit [30:0] other;
     bit [30:0] sc1_plain;
+    int advances [12];
+    advances = '{81, 93, 72, 73, 74, 80, 82, 67, 58, 49, 38, 77};
     for (int sc = 0; sc < 2; sc++) begin
       env.default_banks(sc);
     end
@@ -1775,7 +1777,18 @@ module potto_mfi_tb;
     for (int round = 0; round < 8; round++) begin
       latency_change_case(round);
     end
+
+    // Lowered under reads whose bursts meet the write, which lands at another burst in each
+    // round. It takes effect about 18 phases after its setup sample, so advances of 72 to 74
+    // and 80 to 82 start bursts 91 and 99, which either value rewrites, in its first cycle.
+    for (int sc = 0; sc < 2; sc++) begin
+      set_range(sc, 0, env.address_of(env.work_banks[sc][0], 70 + sc), FULL_MASK, make_target(0, 0, 6, 23, 0), 1'b1);
+    end
+    foreach (advances[round]) begin
+      latency_lowered_case(1 - round % 2, advances[round]);
+    end
     check_counters(0);
+    check_counters(1);
     check_log_state();
     for (int k = 0; k < 4; k++) begin
       drain_record(4, 1'b1);
@@ -1843,6 +1856,67 @@ module potto_mfi_tb;
     env.expect_equal($sformatf("STALE_ENTRIES added in round %0d of the READ_LATENCY change", round), rdata - stale_before, blocked);
     reg_read(counter_address(0, UNMATCHED_BURSTS), rdata);
     env.expect_equal($sformatf("UNMATCHED_BURSTS added in round %0d of the READ_LATENCY change", round), rdata - unmatched_before, 0);
+  endtask
+
+  // READ_LATENCY lowered from 82 to 34 while eight reads of one address are in flight, their
+  // bursts at stamp + 34 or a phase either side. The slave samples the write's setup phase
+  // advance phases after the first read. Bursts and drops from 16 core cycles before that sample to the
+  // write's completion may see either value, but all of them must fit one phase from which the
+  // new value applies, and so must the counters.
+  task automatic latency_lowered_case(int sc, int advance);
+    int gaps [7];
+    int offsets [8];
+    bit [30:0] address;
+    longint setup_pclk_edge;
+    longint setup_edge;
+    longint ready_edge;
+    longint first;
+    longint window_from;
+    longint window_until;
+    bit [31:0] stale;
+    bit [31:0] unmatched;
+    string summary;
+    int met;
+    gaps = '{8, 9, 10, 11, 8, 10, 9};
+    offsets = '{1, 1, 1, -1, 0, 0, 1, 0};
+    address = env.address_of(env.work_banks[sc][0], 70 + sc);
+    set_read_latency(sc, 82);
+    env.dimm_latency[sc] = 34;
+
+    // reads placed back from the pclk edge that is to sample the setup phase
+    setup_pclk_edge = pclk_edge_after(now_ps()) + 5;
+    first = 2 * ((pclk_edge_ps(setup_pclk_edge) - 1000 - phy_rise_ps) / period_ps + 1) - advance;
+    cursor[sc] = first - 8;
+    open_row(sc, address);
+    cursor[sc] = first;
+    for (int k = 0; k < 8; k++) begin
+      read_with(sc, address, 0, offsets[k], 1'b0, k < 7 ? gaps[k] : 8);
+    end
+
+    // the model opens the race before the meeting window starts
+    wait_until_ps(pclk_edge_ps(setup_pclk_edge) - 18000);
+    env.model[sc].latency_plan(34);
+    wait_until_ps(pclk_edge_ps(setup_pclk_edge) - 8000);
+    void'(env.apb_push(1'b1, latency_address(sc), 34, CHECK_OK, 0, "READ_LATENCY lowered under reads"));
+    apb_sync();
+    setup_edge = apb_setup_edge;
+    ready_edge = apb_ready_edge;
+    quiet_subchannel(sc);
+
+    // pclk samples psel and completes the access about a core cycle after these marks
+    window_from = 2 * (setup_edge - 16);
+    window_until = 2 * (ready_edge + 2) + 1;
+    reg_read(counter_address(sc, STALE_ENTRIES), stale);
+    reg_read(counter_address(sc, UNMATCHED_BURSTS), unmatched);
+    env.checks++;
+    if (!env.model[sc].settle_latency(window_from, window_until, int'(stale[15:0]), int'(unmatched[15:0]), summary, met)) begin
+      env.mismatch($sformatf("READ_LATENCY 82 to 34 on sc%0d with reads at phases %0d to %0d: %s", sc, first, first + 65, summary));
+    end
+    $display("READ_LATENCY 82 to 34 on sc%0d: reads at phases %0d to %0d, setup sampled at phase %0d, completed at %0d, window phases %0d to %0d, %0d bursts with two outcomes: %s", sc, first, first + 65, 2 * setup_edge, 2 * ready_edge, window_from, window_until, met, summary);
+    env.checks++;
+    if (met == 0) begin
+      env.mismatch($sformatf("bench stimulus: the READ_LATENCY write on sc%0d met no burst that either order changes", sc));
+    end
   endtask
 
   // phase 1 commands, bursts sharing a cycle, burst orders and rank selection
