@@ -13,10 +13,10 @@ sdc = ["constraints/shift.sdc"]
 [power]
 workload = "test=workload"
 
-# release 1.4 against the sign-off record of release 1.3 (run r040), power within 2%
+# release 1.5 against the sign-off record of release 1.4 (run r046), power within 2%
 [[goal]]
 figure = "power_mw"
-max = 198.38
+max = 198.55
 
 [[goal]]
 figure = "hold_slack_ns"

@@ -13,10 +13,10 @@ sdc = ["constraints/shift.sdc"]
 [power]
 workload = "test=workload +period_ns=0.625"
 
-# release 1.4 against the sign-off record of release 1.3 (run r041), power within 2%
+# release 1.5 against the sign-off record of release 1.4 (run r047), power within 2%
 [[goal]]
 figure = "power_mw"
-max = 206.55
+max = 206.73
 
 [[goal]]
 figure = "hold_slack_ns"
