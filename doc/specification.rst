@@ -1831,6 +1831,12 @@ of the RTL, in at most twelve runs. One of them is a sustained workload on both
 subchannels that measures throughput and latencies and gives the activity for
 power.
 
+Some logic cannot be reached by the bench. The fault queue's full guard never
+acts with ``READ_LATENCY`` in range (Potto-MFI interface, Queue depth), so a
+mutant that disables it survives the bench. ``STALE_ENTRIES`` and
+``LOG_DROPPED`` would need 65,535 events to saturate, and the bench stops short
+of that.
+
 
 
 Injection arm

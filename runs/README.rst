@@ -540,3 +540,47 @@ that decided something are beside this table.
      - 94,189
      - 15,224
      - `r047 <r047_signoff_1600.rst>`_
+   * - r048
+     - the RTL of 4a882f6 without its head release
+     - final; stopped at the bench, whose queue run failed on this RTL, so the RTL changed and the layout was not kept
+     - +5.7 at 1.6 GHz, +46.7 at 1.5 GHz
+     - 0
+     - +2.9 (shift FF)
+     - 0
+     - 0
+     - not counted
+     - not counted
+     - in `r049 <r049_layout.rst>`_
+   * - r049
+     - 4a882f6
+     - final, the fault-queue repair laid out from synthesis; every final check passes
+     - +7.3 at 1.6 GHz, +37.6 at 1.5 GHz
+     - 0
+     - +6.5 (func and shift FF)
+     - 0
+     - 0
+     - 97,748
+     - 15,497
+     - `r049 <r049_layout.rst>`_
+   * - r050
+     - f9ca55e (layout of r049)
+     - whole sign-off at 1.5 GHz with the record, SIGNOFF PASS, every goal met
+     - +40.2 (sign-off)
+     - 0
+     - +7.7 (sign-off, func FF)
+     - 0
+     - 0
+     - 97,748
+     - 15,497
+     - `r050 <r050_signoff_1500.rst>`_
+   * - r051
+     - f9ca55e (layout of r049)
+     - whole sign-off at 1.6 GHz with the record, SIGNOFF PASS, every goal met; own checks pass
+     - +9.0 at 1.6 GHz (sign-off)
+     - 0
+     - +7.7 (sign-off, func FF)
+     - 0
+     - 0
+     - 97,748
+     - 15,497
+     - `r051 <r051_signoff_1600.rst>`_

@@ -7,7 +7,7 @@ tree and the route are r044's, since their inputs are unchanged, and the ECO and
 ran again (9.3 minutes for the ECO on 8 threads). This is the database that the sign-off runs r046
 (1.5 GHz) and r047 (1.6 GHz) judge.
 
-.. image:: layout.png
+.. image:: layout_release_1.4.png
 
 The scan ports needed no new cell: the ECO's timing with the wider margin kept the threshold
 recovery off their paths, and the final report reads every scan output above +15 ps at 1.6 GHz.

@@ -13,6 +13,7 @@ for DDR5-6000 and 1.6 GHz for DDR5-6400.
 
 | release | commit | run records | rebuilt by |
 |---|---|---|---|
+| 1.5 | f9ca55e | r048 (layout of a first repair, stopped at the bench), r049 (layout), r050 and r051 (whole sign-off of each grade with the record) | `make THREADS=8 SIGNOFF_JOBS=8 signoff` at that commit |
 | 1.4 | 9d94d22 | r043 and r044 (layouts of the repairs), r045 (layout), r046 and r047 (whole sign-off of each grade with the record) | `make THREADS=8 SIGNOFF_JOBS=8 signoff` at that commit |
 | 1.3 | 8b4c015 | r038 (release 1.2 at 1.6 GHz), r039 (layout), r040 and r041 (whole sign-off of each grade with the record), r042 (release run of that commit) | `make THREADS=8 SIGNOFF_JOBS=8 release` at that commit |
 | 1.2 | a68c35d | r034 and r035 (layout), r036 (whole sign-off with the record), r037 (release run of that commit) | `make THREADS=8 SIGNOFF_JOBS=7 release` at that commit |
@@ -20,93 +21,86 @@ for DDR5-6000 and 1.6 GHz for DDR5-6400.
 | 1.0 | ddaa6c8 | r019 (whole sign-off with the record), r021 (release run) | `make THREADS=8 release` at that commit |
 
 Each release is the commit of main given in this table, and where tags carry it is also tagged
-(`v1.0` to `v1.4`). Releases 1.0 to 1.3 are rebuilt from their own commits, in a fresh clone
+(`v1.0` to `v1.5`). Releases 1.0 to 1.4 are rebuilt from their own commits, in a fresh clone
 with an empty build folder; main no longer builds their databases. No earlier ECO or metal change
 stands in the tree: each release's layout is built whole by its own flow.
 
 ## Status
 
-Release 1.4 (9d94d22, tagged `v1.4`) is signed off at both grades: the whole sign-off of
-r045's layout gave SIGNOFF PASS at 1.5 GHz (r046: setup +45.4 ps, hold +6.4 ps, 194.66 mW) and
-at 1.6 GHz (r047: setup +14.1 ps, hold +6.4 ps, 202.68 mW), with every goal met and the project's own
-checks passing. `signoff/pending` is empty. CI passed on a fresh clone of 2436743, the commit that
-records those runs, in 1,821 s (12 of 12 steps), and rebuilt the same DEF (md5 86fc9663). No
-release run at the release bars was made for 1.4.
+Release 1.5 (f9ca55e, tagged `v1.5`) is signed off at both grades: the whole sign-off of r049's
+layout gave SIGNOFF PASS at 1.5 GHz (r050: setup +40.2 ps, hold +7.7 ps, 196.50 mW) and at
+1.6 GHz (r051: setup +9.0 ps, hold +7.7 ps, 204.64 mW), with every goal met and the project's own
+checks passing. `signoff/pending` is empty. No release run at the release bars was made for 1.5.
 
-Release 1.4 repairs four faults of release 1.3's RTL and adds one missing check, and lays the
-block out again from synthesis with the floorplan, pins, grid and tree of release 1.3:
-
-- The APB crossing learns of every core reset, however short, through a notice that the slave
-  must echo. An access in progress at a core reset completes with the core side's answer if
-  that came first and is otherwise refused with no effect, and an access made during the pulse
-  is refused (interface, APB access and Resets). A review of the change found eight cases, each
-  mended and covered (design review, Review of the core reset crossing).
-- A write's record counts only stuck range and cell hits.
-- The cell-table staging register resets to 0.
-- Queue entries are matched against the `READ_LATENCY` of the moment.
-- The final check holds the final database's SLVT share to 28%.
-
-The testbench has a test of each fault that fails on release 1.3's RTL, and eleven fault patches,
-each caught by the bench in sign-off. The interface now states what the design does where it
-was silent or wrong (APB outputs in an APB reset, ignored CA5, overlay clears, the accesses that
-wait for the clear walk, the log order, meeting windows for bursts, and stopped clocks).
+Release 1.5 changes one thing in the RTL. When `READ_LATENCY` is lowered with reads in flight,
+several fault-queue entries pass their windows at once, and they now leave the queue together, so
+a burst in its own window under the new value meets its entry at the head (interface, Fault
+queue and read matching). Release 1.4 dropped at most one passed entry every two core cycles,
+and such a burst passed without its target and counted as unmatched. The queue run of the
+testbench lowers `READ_LATENCY` from 82 to 34 under eight reads in flight and fails on release
+1.4's RTL, and a twelfth fault patch, which drops passed entries one at a time, is caught by the
+bench in sign-off. The block was laid out again from synthesis with the floorplan, pins, grid and
+tree of release 1.4. The interface also now says which accesses set up just after a short core
+reset are refused and which are served after it (interface, APB access and Resets).
 
 The RTL was frozen at commit 5e0cf9d. Release 1.2 folded in release 1.1's change, whose reasons
-are the design review's rows A1 to A10, and release 1.4's changes each have a failing test. The
+are the design review's rows A1 to A10, and the changes of releases 1.4 and 1.5 each have a
+failing test. The
 outline at freeze, 220.0 x 220.05 um at 62.1%, is derived in the specification (Size estimate,
 Outline at RTL freeze). After freeze, an RTL change needs a reason from a report, a review or a
 failing test.
 
 ## Targets and results
 
-Flow figures come from r045, the database that the committed flow builds; sign-off figures come
-from r046 (1.5 GHz) and r047 (1.6 GHz), the whole sign-off runs on that database.
+Flow figures come from r049, the database that the committed flow builds; sign-off figures come
+from r050 (1.5 GHz) and r051 (1.6 GHz), the whole sign-off runs on that database.
 
 | target (Potto-MFI requirements) | limit | DDR5-6000, 1.5 GHz | DDR5-6400, 1.6 GHz | run |
 |---|---|---|---|---|
-| clock | 666.7 ps and 625 ps | met: sign-off setup +45.4 ps, 39 of 39 items; flow +46.4 ps | met: sign-off setup +14.1 ps, 39 of 39 items; flow +15.0 ps | r045, r046, r047 |
-| hold at SS, TT, FF, both modes | no negative slack | +6.4 ps (func FF) in sign-off | +6.4 ps in sign-off | r046, r047 |
-| throughput | 1 BL16 burst per subchannel in 4 cycles | 4.00 cycles per burst | the same, counted in cycles | bench run workload, r046, r047 |
+| clock | 666.7 ps and 625 ps | met: sign-off setup +40.2 ps, 39 of 39 items; flow +37.6 ps | met: sign-off setup +9.0 ps, 39 of 39 items; flow +7.3 ps | r049, r050, r051 |
+| hold at SS, TT, FF, both modes | no negative slack | +7.7 ps (func FF) in sign-off | +7.7 ps in sign-off | r050, r051 |
+| throughput | 1 BL16 burst per subchannel in 4 cycles | 4.00 cycles per burst | the same, counted in cycles | bench run workload, r050, r051 |
 | read latency, PHY to PHY | at most 5 cycles | 5 (3.333 ns) | 5 (3.125 ns) | bench run workload |
 | command and write-data latency | at most 3, equal | 3 and 3 | 3 and 3 | bench run workload |
-| clk_core, clk_phy insertion from the pin | at most 380 ps | 322.8 and 288.6 ps at SS | the same tree | r045 |
-| skew within each tree | at most 60 ps | 30.3 ps (clk_core, SS), 9.9 ps (clk_phy, SS) | the same tree | r045 |
-| crossing offset | T/4 within 60 ps | 125.1 to 166.3 ps (window 106.7 to 226.7) | 114.7 to 155.9 ps (window 96.25 to 216.25) | r045 |
-| hold buffers and delay cells | under 7% of cell area | 2.42% (367.97 um2), every budget row met | the same cells, every budget row met | r045 |
-| SLVT cells | at most 28% | 6.31% in the final database (final check) | the same cells | r045 |
-| static IR drop per rail | within 3% at 4 mW per SRAM | 1.04% VDD, 1.02% VSS (workload power) | 1.10% VDD, 1.09% VSS | r046, r047 |
-| workload power | reported | 194.66 mW | 202.68 mW | r046, r047 |
-| utilization | 62% | 62.3% placed and stitched | | r045 |
-| aspect ratio | 1.0 to 1.25 | 1.0002 (220.0 x 220.05 um core) | | r045 |
-| outline at RTL freeze (die area) | 49,500 to 50,000 um2 | 49,748.2 um2 | | r046 |
-| pin sides | host north, DIMM east, APB, timestamp and clocks south-west | as required (floorplan check), pins of release 1.2 | | r045 |
-| signal layers | M1 to M7 | M2 to M7 | | r046 |
-| placed cells | about 85,000 | 85,422 placed at 27 range descriptors (a choice within the accepted 16 to 64) in r003, 94,189 after clock tree, repair and 672 spare cells | | r003, r046 |
-| SRAMs | 18 | 18 | | r045 |
-| router violations | none | 0, and no global-route overflow | | r045 |
-| bench coverage | 90% of lines and branches | 100% of lines, 99.65% of branches | | r046 |
-| mutants caught | all | 100% of mutants, and 100% in control logic; all 11 fault patches caught | | r046 |
+| clk_core, clk_phy insertion from the pin | at most 380 ps | 314.2 and 282.1 ps at SS | the same tree | r049 |
+| skew within each tree | at most 60 ps | 25.4 ps (clk_core, SS), 9.6 ps (clk_phy, SS) | the same tree | r049 |
+| crossing offset | T/4 within 60 ps | 128.6 to 161.8 ps (window 106.7 to 226.7) | 118.2 to 151.4 ps (window 96.25 to 216.25) | r049 |
+| hold buffers and delay cells | under 7% of cell area | 2.54% (393.09 um2), every budget row met | the same cells, every budget row met | r049 |
+| SLVT cells | at most 28% | 7.36% in the final database (final check) | the same cells | r049 |
+| static IR drop per rail | within 3% at 4 mW per SRAM | 0.98% VDD, 1.06% VSS (workload power) | 1.02% VDD, 1.13% VSS | r050, r051 |
+| workload power | reported | 196.50 mW | 204.64 mW | r050, r051 |
+| utilization | 62% | 62.9% placed and stitched (floorplan check) | | r049 |
+| aspect ratio | 1.0 to 1.25 | 1.0002 (220.0 x 220.05 um core) | | r049 |
+| outline at RTL freeze (die area) | 49,500 to 50,000 um2 | 49,748.2 um2 | | r050 |
+| pin sides | host north, DIMM east, APB, timestamp and clocks south-west | as required (floorplan check), pins of release 1.2 | | r049 |
+| signal layers | M1 to M7 | M2 to M7 | | r050 |
+| placed cells | about 85,000 | 85,422 placed at 27 range descriptors (a choice within the accepted 16 to 64) in r003, 97,748 after clock tree, repair and 672 spare cells | | r003, r049 |
+| SRAMs | 18 | 18 | | r049 |
+| router violations | none | 0, and no global-route overflow | | r049 |
+| bench coverage | 90% of lines and branches | 100% of lines, 99.31% of branches | | r050 |
+| mutants caught | all | 100% of mutants, and 95% in control logic (one survivor, see below); all 12 fault patches caught | | r050 |
 
-Release 1.4's goals, against release 1.3's sign-off record (r040, r041):
+Release 1.5's goals, against release 1.4's sign-off record (r046, r047):
 
-| goal | release 1.3 | release 1.4 | met | run |
+| goal | release 1.4 | release 1.5 | met | run |
 |---|---|---|---|---|
-| setup slack at SS, 1.5 GHz and 1.6 GHz (sign-off) | +41.1 ps, +9.8 ps | +45.4 ps, +14.1 ps | yes (at least 0) | r046, r047 |
-| hold slack, both grades (sign-off) | +6.3 ps and +6.3 ps | +6.4 ps and +6.4 ps | yes (at least 0) | r046, r047 |
-| workload power at 1.5 GHz | 194.49 mW | 194.66 mW | yes (at most 198.38) | r046 |
-| workload power at 1.6 GHz | 202.50 mW | 202.68 mW | yes (at most 206.55) | r047 |
-| wire length | 947,259 um | 943,952 um | reported | r046 |
-| pins and outline | 1,552 pins, 221.724 x 224.37 um | the same, pin view unchanged | yes | r045 |
+| setup slack at SS, 1.5 GHz and 1.6 GHz (sign-off) | +45.4 ps, +14.1 ps | +40.2 ps, +9.0 ps | yes (at least 0) | r050, r051 |
+| hold slack, both grades (sign-off) | +6.4 ps and +6.4 ps | +7.7 ps and +7.7 ps | yes (at least 0) | r050, r051 |
+| workload power at 1.5 GHz | 194.66 mW | 196.50 mW | yes (at most 198.55) | r050 |
+| workload power at 1.6 GHz | 202.68 mW | 204.64 mW | yes (at most 206.73) | r051 |
+| wire length | 943,952 um | 976,407 um | reported | r050 |
+| pins and outline | 1,552 pins, 221.724 x 224.37 um | the same, pin view unchanged | yes | r049 |
 
-Release 1.3's own goals against release 1.2 belonged to that release; their outcome stays in its
-records (r039 to r041).
+Release 1.4's own goals against release 1.3 belonged to that release; their outcome stays in its
+records (r045 to r047).
 
-The committed flow takes the design from RTL to GDS and the hand-off views in about 20 minutes on
-8 threads (r045): no router violation, no overflow, setup and hold met at SS, TT and FF in three
-modes (each grade's functional mode and shift), and the clock targets met with margin. Each
+The committed flow takes the design from RTL to GDS and the hand-off views in 20 to 60 minutes on
+8 threads, by the machine's load (r045, r049): no router violation, no overflow, setup and hold
+met at SS, TT and FF in three modes (each grade's functional mode and shift), and the clock
+targets met with margin. Each
 subchannel's logic stands in its own region: sc0 in the north-east corner beside its SRAMs, sc1
 in an L round it from its host pins to its DIMM pins, and the shared units by the south-west
-pins. At SS every SRAM clock leads its registers by 14.4 to 34.2 ps. 672 spare cells stand over
+pins. At SS every SRAM clock leads its registers by 21.5 to 32.4 ps (r049). 672 spare cells stand over
 the subchannels, the port bands and the south-west block for metal-only changes. The text views
 for integration are in `views/`, with the functional constraints of each grade, and the sign-off
 compares them with a fresh build; the LEF and the pin order are those of release 1.1.
@@ -117,15 +111,29 @@ and each of their 13 planted faults is found. The routed netlist proves equal to
 
 Known weaknesses, each also in the documents:
 
-- The 1.6 GHz setup margin is thin: +14.1 ps in sign-off (r047) against the flow's +15.0 ps,
-  which is where the threshold recovery stops. The worst path is sc1's host write-data hop from
-  its port register to C1, as at 1.5 GHz (+45.4 ps, r046): sc1's command, write and read buses
-  still run round sc0's corner in an L.
+- The 1.6 GHz setup margin is thin: +9.0 ps in sign-off (r051), on sc1's host write-data hop
+  from its port register to C1, the worst path at 1.5 GHz too (+40.2 ps, r050): sc1's command,
+  write and read buses still run round sc0's corner in an L. The flow reads that hop at +15.0 ps,
+  where the threshold recovery stops, and reads its worst path, sc1's host read-data output bit
+  97 with three hold buffers on it, at +7.3 ps, where sign-off reads +28.4 ps (r049). Repair and hold cells move between placements of
+  nearly the same netlist: r048, on the first version of release 1.5's repair, read +5.7 ps at
+  1.6 GHz on a host input and missed the PHY-input hold-cell budget row by 8.5 um2.
+- The fault queue's full guard cannot act with `READ_LATENCY` in range, so the sign-off's mutant
+  that disables it (control mutant 105) survives the bench, and no test of the interface can
+  catch it. The saturation of `STALE_ENTRIES` and of `LOG_DROPPED` is not reached by the bench
+  (the two branches that coverage misses, r050).
+- The queue run's test of a lowered `READ_LATENCY` judges a burst that either value rewrites by
+  the counters alone, and takes the write's meeting window from the bench's marks of the access
+  with about a core cycle of slack at each end.
+- `make sim` passes `BENCH_SEED` to the simulator but not to the bench, whose stimulus seed
+  (`+seed`) stays 1, and it fails when `BENCH_RUNS` leaves out the workload run, whose figures it
+  requires. Other seeds of the queue and reset_core runs, at both grades, were run by hand and
+  passed.
 - The port budgets follow a reference register at the clock's mean arrival, and the layout tool's
   session of several modes and corners picks another one than a session of one scene does. On
   r044's database a scan output read +2.1 ps in the ECO's session and -14.5 ps in the final
   report, so the ECO repairs the scan ports against 30 ps more external delay (r045). Shift-mode
-  hold at FF reads +5.9 ps in the final report and +6.8 ps in sign-off (r045, r046).
+  hold at FF reads +6.5 ps in the final report and +8.3 ps in sign-off (r049, r050).
 - A four-state simulation needs `rst_apb_n` asserted, with `pclk` running, before or while
   `rst_core_n` is released at power-up; released first, the core side of the APB handshake keeps
   unknown state from the slave's unreset request until the next core reset. The reset check runs
@@ -150,7 +158,7 @@ Known weaknesses, each also in the documents:
 - SRAM timing and power rest on typical-only views and are estimates; the sign-off command
   counts each SRAM at its Liberty power plus 4 mW for the drop, where the requirements say 4 mW.
 - The sign-off DRC deck runs on a fifth of the die's windows in each draw; the draws of r019,
-  r020, r032, r036, r040, r041, r046 and r047 found no violation, but the command does not say how far they overlap.
+  r020, r032, r036, r040, r041, r046, r047, r050 and r051 found no violation, but the command does not say how far they overlap.
 - The kit has no LVS deck with devices; LVS traces the metal to every pin. The SRAMs have no
   layout in the kit, so the GDS holds them as empty cells.
 - The Liberty views are about 4 MB each and are built, not committed.
@@ -183,9 +191,9 @@ sizing parameter is `RANGE_DESCRIPTORS` (27).
 | `make final_check_case`, `hold_case`, `clock_case`, `floorplan_check_case`, `scan_port_clock_case`, `shift_sim_case`, `reset_xcheck_case`, `equiv_case`, `abstract_case`, `bench_case`, `share_cases` | each of the project's own checks run on a bad input, where it must fail |
 
 A first run from a fresh clone: `make sim` runs the bench (under a minute), `make final` lays
-out the block (about 20 minutes on this machine in r045), and `signoff run
+out the block (20 to 60 minutes on this machine, r045 and r049), and `signoff run
 signoff/potto_mfi.toml --only lock,design` checks the configuration and the sources in a minute.
-The whole sign-off takes about 50 minutes a grade on top of the layout (r046).
+The whole sign-off takes 50 to 80 minutes a grade on top of the layout (r046, r050).
 
 ## Tools
 
