@@ -38,3 +38,7 @@ same hop as at 1.5 GHz and in release 1.4, now 5.1 ps narrower. The flow's final
 that hop at +15.0 ps and its worst path, sc1's host read-data output bit 97, at +7.3 ps; sign-off
 reads the output at +28.4 ps. Every other item passes as at 1.5 GHz, the same mutant surviving
 (r050).
+
+CI then passed on a fresh clone of f9ca55e, the signed-off commit, with an empty ``HOME``: 12 of
+12 steps in 3,648 s, slower than release 1.4's 1,821 s because it ran beside the last hour of
+this sign-off, and the same final DEF as this run's (md5 4e7f0142...).

@@ -30,7 +30,9 @@ stands in the tree: each release's layout is built whole by its own flow.
 Release 1.5 (f9ca55e, tagged `v1.5`) is signed off at both grades: the whole sign-off of r049's
 layout gave SIGNOFF PASS at 1.5 GHz (r050: setup +40.2 ps, hold +7.7 ps, 196.50 mW) and at
 1.6 GHz (r051: setup +9.0 ps, hold +7.7 ps, 204.64 mW), with every goal met and the project's own
-checks passing. `signoff/pending` is empty. No release run at the release bars was made for 1.5.
+checks passing. `signoff/pending` is empty. CI passed on a fresh clone of f9ca55e with an empty
+`HOME` in 3,648 s (12 of 12 steps, beside the 1.6 GHz sign-off on the same machine), and rebuilt
+the same DEF (md5 4e7f0142). No release run at the release bars was made for 1.5.
 
 Release 1.5 changes one thing in the RTL. When `READ_LATENCY` is lowered with reads in flight,
 several fault-queue entries pass their windows at once, and they now leave the queue together, so
